@@ -553,6 +553,13 @@ bits 16 and 17 to the top's ``clk_core`` registers and bits 18 and 19 to its
 by location after placement, and none ends on a synchronizer's first stage.
 Until stitched, ``scan_out`` is tied low in the RTL.
 
+Stitching runs right after global placement. Each clock's scan flops are cut
+into as many strips as it has chains, across the long side of their spread,
+and each strip is walked in a serpentine of 20 um bands. A channel's strips
+are about 320 um wide, so its chains hold about 590 flops each. Because
+neighbouring flops are close, the scan paths need hold repair, so the flow
+times a copy of the functional constraints with ``scan_en`` left free.
+
 Floorplan
 =========
 
@@ -635,10 +642,17 @@ channel delay-setting registers (loop inputs)   +0.40         +0.20         path
 estimator frame-marker capture registers        +0.40         +0.20         path from the channel outputs
 ==============================================  ============  ============  ==========================================
 
-The offsets are built after the register tree: the SRAM clock pins hang off
-a shorter branch, and the late registers get a buffer by
-``insert_buffer -load_pins``. An offset that the routed design shows to be
-wrong is changed here with its reason, within plus or minus 1.2 ns.
+The offsets are built after the register tree. The tree builder gives the
+SRAM clock pins a branch of delay buffers that matches them to the
+registers, so an early pin moves up its branch one buffer at a time, for as
+long as that brings it nearer its target. A late register gets buffers
+ahead of it on its leaf net, one stage at a time, until the group's mean
+reaches its target. The ``clk_cfg`` registers are brought to the mean of
+the core registers in the same way, by stages ahead of the ``clk_cfg``
+root. The constraints are then read again, since the port budgets count
+from the tree's mean arrival, and timing is repaired. An offset that the
+routed design shows to be wrong is changed here with its reason, within
+plus or minus 1.2 ns.
 
 Power grid and drop
 ===================

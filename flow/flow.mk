@@ -17,7 +17,7 @@ TOP_VARIANT ?= base
 CHANNEL_RESULTS = $(FLOW_BUILD)/mcc_channel/results/ihp-sg13g2/mcc_channel/$(CHANNEL_VARIANT)
 CHANNEL_LOGS = $(FLOW_BUILD)/mcc_channel/logs/ihp-sg13g2/mcc_channel/$(CHANNEL_VARIANT)
 
-.PHONY: channel-synth channel-place channel-abstract top-synth top-place check-floorplan ci-place ci-place-checks
+.PHONY: channel-synth channel-place channel-final channel-abstract top-synth top-place top-final check-floorplan ci-place ci-place-checks
 
 channel-synth:
 	$(ORFS_CHANNEL) FLOW_VARIANT=$(CHANNEL_VARIANT) synth
@@ -25,12 +25,18 @@ channel-synth:
 channel-place:
 	$(ORFS_CHANNEL) FLOW_VARIANT=$(CHANNEL_VARIANT) place
 
-# Views of the placed channel, one corner to a session
-channel-abstract: channel-place
+# Clock tree, routing, fill and GDS
+channel-final:
+	$(ORFS_CHANNEL) FLOW_VARIANT=$(CHANNEL_VARIANT) finish
+
+# Views of the channel, one corner to a session. CI takes them from the
+# placed channel, the full flow from the routed one.
+CHANNEL_ABSTRACT_SOURCE ?= 6_final
+channel-abstract:
 	for corner in fast slow typ; do \
 	  $(ORFS_CHANNEL) FLOW_VARIANT=$(CHANNEL_VARIANT) run \
 	    RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/channel_abstract.tcl RUN_LOG_NAME_STEM=channel_abstract_$$corner \
-	    ABSTRACT_SOURCE=3_place CORNERS=$$corner || exit 1; \
+	    ABSTRACT_SOURCE=$(CHANNEL_ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
 	done
 
 # The top reads the channel as a hard macro, from channel-abstract's views.
@@ -44,6 +50,9 @@ top-synth: channel-abstract
 
 top-place: top-synth
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_VARIANT) CHANNEL_VARIANT=$(CHANNEL_VARIANT) place
+
+top-final: top-synth
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_VARIANT) CHANNEL_VARIANT=$(CHANNEL_VARIANT) finish
 
 # UTIL_BAND="MIN MAX" overrides the placed utilization band, in percent.
 check-floorplan:

@@ -1,6 +1,21 @@
 include = "signoff/mcc_channel.limits.toml"
 design = "designs/mcc_channel.json"
 
+[vars]
+variant = "base"
+
+[files]
+synth = "build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/$variant/1_2_yosys.v"
+odb = "build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/$variant/6_final.odb"
+gds = "build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/$variant/6_final.gds"
+
+# Chains are stitched by location after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, so synthesis leaves scan_out tied low and scan_in unread"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
@@ -44,6 +59,12 @@ input_ns = [0.0, 8.0]
 name = ["out_*", "locked", "sample_*", "table_done", "table_error", "table_read_data*", "scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 8.0]
+
+# The skew schedule clocks the loop inputs late, for the delay setting that
+# arrives from the loop filter in the spine
+[[timing.offset]]
+name = ["u_delay_line/delay*", "u_delay_line/mu*", "u_delay_line/skip_read*"]
+reason = "loop-input registers are scheduled +0.40 ns (slow) and +0.20 ns (fast) late, as the specification's skew schedule gives"
 
 [[timing.port]]
 name = ["clk"]

@@ -3,7 +3,13 @@ design = "design.json"
 
 [vars]
 # The channel's views: variant ci in CI, base for the full pass
-channel = "build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/ci"
+channel = "build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/base"
+variant = "base"
+
+[files]
+synth = "build/flow/mcc_top/results/ihp-sg13g2/mcc_top/$variant/1_2_yosys.v"
+odb = "build/flow/mcc_top/results/ihp-sg13g2/mcc_top/$variant/6_final.odb"
+gds = "build/flow/mcc_top/results/ihp-sg13g2/mcc_top/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
@@ -12,6 +18,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 name = "mcc_channel"
 lef = "$channel/mcc_channel.lef"
 lib = { slow = "$channel/mcc_channel_slow.lib", typical = "$channel/mcc_channel_typ.lib", fast = "$channel/mcc_channel_fast.lib" }
+gds = "$channel/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -34,3 +41,23 @@ name = ["in_*", "tref_pulse", "s_axil_*", "out_*"]
 modes = ["shift"]
 input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
+
+# Chains are stitched by location after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, so synthesis leaves the top's four scan_out bits tied low and their scan_in bits unread"
+
+# Both reset pins are asynchronous and enter two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "outside reset pins, asserted and released through reset_sync in their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in shift the synchronizers are bypassed and the tester holds both reset pins high"

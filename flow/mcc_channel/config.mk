@@ -18,7 +18,10 @@ RTL_LIST_DIR := $(dir $(abspath $(RTL_FILE_LIST)))
 RTL_LIST_ENTRIES := $(filter %.sv %.v,$(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_FILE_LIST) 2>/dev/null))
 export VERILOG_FILES = $(foreach file,$(RTL_LIST_ENTRIES),$(firstword $(wildcard $(PROJECT_ROOT)/$(file) $(RTL_LIST_DIR)$(file)) $(file)))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_ROOT)/constraints/mcc_channel.func.sdc
+# The flow times the functional mode with scan enable left free
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mcc_channel.flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export FLOW_PROJECT = $(PROJECT_ROOT)
 
 # SRAM views
 SRAM_NAME = RM_IHPSG13_1P_512x32_c2_bm_bist
@@ -62,7 +65,12 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk_core:0,1,2,3
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair_timing.tcl
+
+# Clock tree
+include $(PROJECT_ROOT)/flow/common.mk
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/channel_cts.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -21,7 +21,10 @@ RTL_LIST_ENTRIES := $(filter %.sv %.v,$(shell sed -e 's|//.*||' -e 's|\#.*||' $(
 RTL_LIST_FILES = $(foreach file,$(RTL_LIST_ENTRIES),$(firstword $(wildcard $(PROJECT_ROOT)/$(file) $(RTL_LIST_DIR)$(file)) $(file)))
 export VERILOG_FILES = $(filter-out %/mcc_channel.sv,$(RTL_LIST_FILES))
 export SYNTH_HDL_FRONTEND = slang
-export SDC_FILE = $(PROJECT_ROOT)/constraints/mcc_top.func.sdc
+# The flow times the functional mode with scan enable left free
+export SDC_FILE = $(PROJECT_ROOT)/constraints/mcc_top.flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export FLOW_PROJECT = $(PROJECT_ROOT)
 
 # Channel views, from the placed channel's abstract (make channel-abstract)
 CHANNEL_VARIANT ?= base
@@ -63,9 +66,17 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.2
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export SCAN_CHAINS = clk_core:16,17 clk_cfg:18,19
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair_timing.tcl
+
+# Clock tree
+# The tree builder balances the channels' clock pins on their own insertion
+# delay, which it reads from their views.
+include $(PROJECT_ROOT)/flow/common.mk
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_global_route.tcl
+

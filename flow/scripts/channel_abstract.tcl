@@ -20,7 +20,11 @@ foreach line [split $constraints \n] {
 close $filtered
 
 load_design $stage.odb ${stage}_abstract.sdc
-estimate_parasitics -placement
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} else {
+  estimate_parasitics -placement
+}
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }

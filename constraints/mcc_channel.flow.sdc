@@ -1,0 +1,10 @@
+# mcc_channel, flow constraints
+# The functional mode with scan enable left free, so that the flow also
+# repairs hold on the scan paths between neighbouring flops. Sign-off times
+# each mode from its own file. The flow copies this file, so the path is
+# taken from the flow's settings.
+source $::env(FLOW_PROJECT)/constraints/mcc_channel.func.sdc
+
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] -max 3.0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk_core] -min 0.0 [get_ports scan_en]

@@ -1,0 +1,156 @@
+# Scheduled clock offsets, built on a finished register tree
+# Offsets are in ns against the mean arrival of the clock's registers at the
+# slow corner, as the specification's skew schedule gives them. Arrivals are
+# read with the placement parasitics of the session.
+
+proc clock_mean {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  return [expr {[dict get $means $corner] * 1e9}]
+}
+
+proc clock_pin_arrival {pin clock corner} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {[dict get $times $clock $corner] * 1e9}]
+}
+
+proc clock_pins_mean {pins clock corner} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [clock_pin_arrival $pin $clock $corner]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc clock_pins_offset {pins clock corner} {
+  return [expr {[clock_pins_mean $pins $clock $corner] - [clock_mean $clock $corner]}]
+}
+
+# A buffer ahead of some loads of a net, placed at their centroid
+proc clock_buffer_loads {loads cell name} {
+  set block [ord::get_db_block]
+  set net [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  set x 0
+  set y 0
+  foreach load $loads {
+    set iterm [sta::sta_to_db_pin $load]
+    set box [[$iterm getInst] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  return $buffer
+}
+
+proc clock_refresh {} {
+  estimate_parasitics -placement
+}
+
+proc clock_net_pins {net direction} {
+  return [get_pins -quiet -of_objects $net -filter "direction == $direction"]
+}
+
+# Early pins: move each pin up its branch, one buffer at a time, while that
+# brings it nearer the target. A buffer left with no other load is removed.
+proc schedule_early {pins clock offset} {
+  set target [expr {[clock_mean $clock slow] + $offset}]
+  foreach pin $pins {
+    while {1} {
+      set net [get_nets -of_objects $pin]
+      set driver [clock_net_pins $net output]
+      if {[llength $driver] != 1} break
+      set buffer [$driver instance]
+      if {![string match sg13g2_buf_* [[$buffer cell] name]]} break
+      set input [get_pins -of_objects $buffer -filter "direction == input"]
+      set upstream [get_nets -of_objects $input]
+      set now [clock_pin_arrival $pin $clock slow]
+      set above [clock_pin_arrival $input $clock slow]
+      puts [format "schedule_early %s: %.3f ns, %.3f above %s, target %.3f" [get_full_name $pin] $now $above [get_full_name $buffer] $target]
+      if {abs($above - $target) >= abs($now - $target)} break
+
+      # Either the whole net moves up and the buffer goes, or this pin alone
+      set loads [clock_net_pins $net input]
+      set others 0
+      foreach load $loads {
+        if {$load ni $pins} { incr others }
+      }
+      set moving [expr {$others ? [list $pin] : $loads}]
+      set fanout [llength [clock_net_pins $upstream input]]
+      set fanout [expr {$others ? $fanout + 1 : $fanout - 1 + [llength $loads]}]
+      if {$fanout > 8} break
+
+      set upstream_db [sta::sta_to_db_net $upstream]
+      set net_db [sta::sta_to_db_net $net]
+      set buffer_db [sta::sta_to_db_inst $buffer]
+      foreach load $moving {
+        set iterm [sta::sta_to_db_pin $load]
+        $iterm disconnect
+        $iterm connect $upstream_db
+      }
+      if {!$others} {
+        odb::dbInst_destroy $buffer_db
+        odb::dbNet_destroy $net_db
+      }
+      clock_refresh
+    }
+  }
+}
+
+# Late pins: a buffer ahead of them on each of their leaf nets, a stage at a
+# time, until their mean reaches the target
+proc schedule_late {pins clock offset cell prefix} {
+  set target [expr {[clock_mean $clock slow] + $offset}]
+  set count 0
+  for {set round 0} {$round < 12} {incr round} {
+    set now [clock_pins_mean $pins $clock slow]
+    puts [format "schedule_late %s round %d: %.3f ns against %.3f" $prefix $round $now $target]
+    if {$now >= $target - 0.05} break
+    set by_net {}
+    foreach pin $pins {
+      dict lappend by_net [get_nets -of_objects $pin] $pin
+    }
+    dict for {net loads} $by_net {
+      clock_buffer_loads $loads $cell ${prefix}_[incr count]
+    }
+    clock_refresh
+  }
+}
+
+# One clock's registers brought to another's mean arrival, by stages ahead of
+# the whole tree
+proc schedule_match {root_pin clock reference cell prefix} {
+  for {set round 0} {$round < 40} {incr round} {
+    set gap [expr {[clock_mean $reference slow] - [clock_mean $clock slow]}]
+    puts [format "schedule_match %s round %d: %.3f ns behind %s" $clock $round $gap $reference]
+    if {$gap < 0.05} break
+    set loads [clock_net_pins [get_nets -of_objects [get_pins $root_pin]] input]
+    clock_buffer_loads $loads $cell ${prefix}_$round
+    clock_refresh
+  }
+}
+
+proc schedule_report {label pins clock} {
+  set line [format "schedule %-40s %5d pins" $label [llength $pins]]
+  foreach corner {slow fast} {
+    append line [format "  %s %+.3f ns" $corner [clock_pins_offset $pins $clock $corner]]
+  }
+  puts $line
+}
+
+proc repair_on_tree {} {
+  source $::env(FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  clock_refresh
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  clock_refresh
+  report_worst_slack -max
+  report_worst_slack -min
+}
