@@ -3,10 +3,10 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: help cases model-test bench ci
+.PHONY: help cases model-test bench ci signoff handoff
 
 help:
-	@echo "targets: cases model-test bench ci channel-place top-place check-floorplan signoff"
+	@echo "targets: cases model-test bench ci channel-place channel-final top-place top-final check-floorplan signoff handoff"
 
 include flow/flow.mk
 
@@ -24,3 +24,31 @@ bench:
 # Continuous integration
 ci:
 	bash .ci/checks
+
+# Every level from a clean checkout to GDS, then sign-off at both levels.
+# A failing step doesn't stop the later ones; the target fails at the end.
+CHANNEL_FINAL = build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/base
+TOP_FINAL = build/flow/mcc_top/results/ihp-sg13g2/mcc_top/base
+
+signoff:
+	$(MAKE) channel-final CHANNEL_VARIANT=base
+	$(MAKE) channel-abstract CHANNEL_VARIANT=base
+	$(MAKE) -o channel-abstract top-final top-abstract TOP_VARIANT=base CHANNEL_VARIANT=base
+	status=0; \
+	$(SIGNOFF) run signoff/mcc_channel.toml -j 8 --out build/signoff/mcc_channel || status=1; \
+	$(SIGNOFF) run signoff/mcc_top.toml -j 8 --out build/signoff/mcc_top || status=1; \
+	exit $$status
+
+# Views for chip integration
+HANDOFF = build/handoff
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/mcc_channel $(HANDOFF)/mcc_top
+	for level in mcc_channel mcc_top; do \
+	  results=$$( [ $$level = mcc_channel ] && echo $(CHANNEL_FINAL) || echo $(TOP_FINAL) ); \
+	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $$results/$$level.lef $$results/$${level}_slow.lib $$results/$${level}_typ.lib $$results/$${level}_fast.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	done

@@ -563,8 +563,8 @@ times a copy of the functional constraints with ``scan_en`` left free.
 Floorplan
 =========
 
-The block is a rectangle of 2,902.08 x 1,958.04 um (3:2, wider than tall).
-The four channels, each 1,296.00 x 941.22 um, sit in a 2 x 2 array around a
+The block is a rectangle of 2,891.52 x 1,927.80 um (3:2, wider than tall,
+5,574,272 um2). The four channels, each 1,290.72 x 926.10 um, sit in a 2 x 2 array around a
 vertical spine of 265.92 um that holds all of the top's logic. Channel 0 is
 north-west (R0), channel 1 south-west (MX), channel 2 north-east (MY) and
 channel 3 south-east (R180), so every channel's pin edge faces the spine and
@@ -594,13 +594,19 @@ Size of the channel
 Utilization is the standard-cell area, fill and decap excluded, over the
 core less the SRAMs and their halos. The first placement at 23 taps had
 437,269 um2 of cells in 799,187 um2, 54.7% on the planned 1,240 x 892 um
-outline, so the outline grew before the first full pass. With 19 taps and
-the two-stage Farrow, placement holds 424,963 um2 of cells (48.2% on a
-1,296.00 x 918.54 um outline in a CI run). The tree, hold and repair buffers
-add another 6 to 10 points by routing, so the channel is now
-1,296.00 x 941.22 um, whose core less the SRAMs and halos is about
-905,000 um2: about 47% at placement and about 52% routed. The outline is
-fixed at RTL freeze from the routed areas of the first full pass.
+outline, so the outline grew before the first full pass. The first full
+pass (run r05) was built on 1,296.00 x 941.22 um, whose core less the SRAMs
+and halos is 911,651 um2. It placed 428,541 um2 of cells (47.0%) and routed
+460,411 um2 (50.5%), so the tree, hold and repair buffers added 7.4% of cell
+area after placement.
+
+The outline follows from those routed areas. At 52% the routed cells need
+885,400 um2, and the SRAMs and halos take another 289,400 um2, so the core
+needs about 1,174,800 um2. With the spine at 265.92 um, a plain channel of
+37.80 um and the 3:2 rectangle, a channel of 1,290.72 x 926.10 um (core
+1,281.12 x 918.54 um, 243 rows) gives 51.9%, and the die is 2,891.52 x
+1,927.80 um. This outline is fixed with the RTL freeze. A placed
+utilization of 46.5 to 50.5% on it is the floorplan check's band.
 
 Partition port budgets
 ----------------------
@@ -621,7 +627,16 @@ The core clock enters at the top of the spine, runs down a trunk to its
 centre and branches symmetrically to the four channel clock pins, which must
 match within 150 ps. The top's own registers tap the trunk and are balanced
 to the channels' registers, which sit one channel insertion delay below
-their pin. The ``clk_cfg`` tree gets the same insertion delay as the core
+their pin.
+
+In the flow, the channel clock pins are taken off the clock net while the
+tree builder makes the register tree, because its own balance of the
+channels against the registers spread the top's registers over several
+nanoseconds. The trunk is then a buffer at the centre of the four channel
+clock pins, with repeaters every 150 um from the root multiplexer, and a
+buffer at each pin. The channel's insertion delay, which its abstract
+records beside its timing views, sets where the top's registers must sit,
+and stages ahead of the register tree's root move them there. The ``clk_cfg`` tree gets the same insertion delay as the core
 registers at both corners, because the two clocks are timed together and, in
 ``shift``, both carry ``scan_clk`` to chain ends that the scan ports time from
 one mean arrival. Channel insertion must stay within 2.7 ns, the block's

@@ -43,10 +43,10 @@ set halo_y [expr {round($halo_y * $dbu)}]
 if {[info exists ::env(UTIL_BAND)]} {
   lassign $::env(UTIL_BAND) util_min util_max
 } else {
-  # Placed band: 52% routed, less the 7 to 10 points that the tree and
-  # repair add later.
-  set util_min 40.0
-  set util_max 47.0
+  # Placed band: 52% routed, less the 7% of cell area that the tree and
+  # repair added in the first full pass.
+  set util_min 46.5
+  set util_max 50.5
 }
 
 # Macros: planned orientation and keep-out
@@ -208,6 +208,49 @@ foreach inst [$block getInsts] {
     if {$straps == 0} { fail "no $net strap on Metal5 over [$inst getName]" }
   }
 }
+
+# Scan chains: each scan_out bit traced back to its scan_in bit through SCD
+# pins, past any buffers, so that every scan flop is on exactly one chain
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
+  }
+  return NULL
+}
+set chained 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} continue
+  set net [$bterm getNet]
+  set length 0
+  set last ""
+  while {1} {
+    if {$net eq "NULL"} { fail "chain $index is broken after $length flops"; break }
+    set source ""
+    foreach input [$net getBTerms] {
+      if {[$input getName] eq "scan_in\[$index\]"} { set source [$input getName] }
+    }
+    if {$source ne ""} break
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { fail "chain $index: net [$net getName] has no driver"; break }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_sdf* $master]} {
+      if {$last eq ""} { set last [$inst getName] }
+      incr length
+      set net [[$inst findITerm SCD] getNet]
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_dlygate* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      fail "chain $index passes [$inst getName] ($master)"
+      break
+    }
+    if {$length > $scan_flops} { fail "chain $index does not end"; break }
+  }
+  if {[string match "*first_stage*" $last]} { fail "chain $index ends on $last, a synchronizer's first stage" }
+  puts "  chain $index: $length flops, ending on $last"
+  incr chained $length
+}
+if {$chained != $scan_flops} { fail "$chained flops on chains, $scan_flops scan flops" }
 
 if {$failures} {
   puts "check_floorplan: $failures failure(s) in $database"

@@ -17,7 +17,7 @@ TOP_VARIANT ?= base
 CHANNEL_RESULTS = $(FLOW_BUILD)/mcc_channel/results/ihp-sg13g2/mcc_channel/$(CHANNEL_VARIANT)
 CHANNEL_LOGS = $(FLOW_BUILD)/mcc_channel/logs/ihp-sg13g2/mcc_channel/$(CHANNEL_VARIANT)
 
-.PHONY: channel-synth channel-place channel-final channel-abstract top-synth top-place top-final check-floorplan ci-place ci-place-checks
+.PHONY: channel-synth channel-place channel-final channel-abstract top-synth top-place top-final top-abstract check-floorplan ci-place ci-place-checks
 
 channel-synth:
 	$(ORFS_CHANNEL) FLOW_VARIANT=$(CHANNEL_VARIANT) synth
@@ -35,7 +35,7 @@ CHANNEL_ABSTRACT_SOURCE ?= 6_final
 channel-abstract:
 	for corner in fast slow typ; do \
 	  $(ORFS_CHANNEL) FLOW_VARIANT=$(CHANNEL_VARIANT) run \
-	    RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/channel_abstract.tcl RUN_LOG_NAME_STEM=channel_abstract_$$corner \
+	    RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=channel_abstract_$$corner \
 	    ABSTRACT_SOURCE=$(CHANNEL_ABSTRACT_SOURCE) CORNERS=$$corner || exit 1; \
 	done
 
@@ -53,6 +53,14 @@ top-place: top-synth
 
 top-final: top-synth
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_VARIANT) CHANNEL_VARIANT=$(CHANNEL_VARIANT) finish
+
+# The top's own views for chip integration, from the routed top
+top-abstract:
+	for corner in fast slow typ; do \
+	  $(ORFS_TOP) FLOW_VARIANT=$(TOP_VARIANT) CHANNEL_VARIANT=$(CHANNEL_VARIANT) run \
+	    RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=top_abstract_$$corner \
+	    ABSTRACT_SOURCE=6_final CORNERS=$$corner || exit 1; \
+	done
 
 # UTIL_BAND="MIN MAX" overrides the placed utilization band, in percent.
 check-floorplan:

@@ -50,8 +50,8 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 1
 
 # Floorplan
-export DIE_AREA = 0 0 2902.08 1958.04
-export CORE_AREA = 22.08 18.90 2880.00 1939.14
+export DIE_AREA = 0 0 2891.52 1927.80
+export CORE_AREA = 22.08 18.90 2869.44 1908.90
 export MACRO_PLACE_HALO = 3 3
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/cut_rows.tcl
@@ -70,10 +70,12 @@ export SCAN_CHAINS = clk_core:16,17 clk_cfg:18,19
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair_timing.tcl
 
 # Clock tree
-# The tree builder balances the channels' clock pins on their own insertion
-# delay, which it reads from their views.
+# The register tree comes from the tree builder; the channel branch and the
+# balance against the channels' insertion delay are the project's own.
 include $(PROJECT_ROOT)/flow/common.mk
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+export CHANNEL_INSERTION = $(CHANNEL_RESULTS)/mcc_channel_insertion_slow.txt
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

@@ -1,7 +1,9 @@
 # Scheduled clock offsets, built on a finished register tree
 # Offsets are in ns against the mean arrival of the clock's registers at the
 # slow corner, as the specification's skew schedule gives them. Arrivals are
-# read with the placement parasitics of the session.
+# read with the placement parasitics of the session. The mean arrival is
+# sign-off's own, from the file that the constraints read too.
+source /opt/signoff/sdc.tcl
 
 proc clock_mean {clock corner} {
   lassign [::clock_arrival::measure $clock] name pins means
@@ -46,6 +48,42 @@ proc clock_buffer_loads {loads cell name} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
   return $buffer
+}
+
+# Repeaters on the wire from a net's driver to one of its loads, evenly
+# spaced along the straight line between them
+proc clock_repeat {load cell spacing prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net [$load getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { set driver $iterm }
+  }
+  set from [$driver getBBox]
+  set to [$load getBBox]
+  set x0 [$from xMin]
+  set y0 [$from yMin]
+  set dx [expr {[$to xMin] - $x0}]
+  set dy [expr {[$to yMin] - $y0}]
+  set stages [expr {int((abs($dx) + abs($dy)) / ($spacing * $dbu))}]
+  set master [[ord::get_db] findMaster $cell]
+  set previous $net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set repeater [odb::dbInst_create $block $master ${prefix}_repeater_$stage]
+    set fraction [expr {double($stage) / ($stages + 1)}]
+    $repeater setLocation [expr {round($x0 + $fraction * $dx)}] [expr {round($y0 + $fraction * $dy)}]
+    $repeater setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${prefix}_repeater_${stage}_net]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $previous
+    [$repeater findITerm X] connect $output
+    set previous $output
+  }
+  if {$stages} {
+    $load disconnect
+    $load connect $previous
+  }
 }
 
 proc clock_refresh {} {
@@ -122,16 +160,27 @@ proc schedule_late {pins clock offset cell prefix} {
   }
 }
 
-# One clock's registers brought to another's mean arrival, by stages ahead of
-# the whole tree
-proc schedule_match {root_pin clock reference cell prefix} {
-  for {set round 0} {$round < 40} {incr round} {
-    set gap [expr {[clock_mean $reference slow] - [clock_mean $clock slow]}]
-    puts [format "schedule_match %s round %d: %.3f ns behind %s" $clock $round $gap $reference]
+# A clock's registers brought to a target mean arrival by stages ahead of
+# the loads of one tree net; pins named in keep stay where they are. Each
+# round adds as many stages as the last round's delay a stage suggests.
+proc schedule_behind {root_pin clock target cell prefix {keep {}}} {
+  set step 0.1
+  set count 0
+  for {set round 0} {$round < 20} {incr round} {
+    set before [clock_mean $clock slow]
+    set gap [expr {$target - $before}]
+    puts [format "schedule_behind %s round %d: %.3f ns short of %.3f" $clock $round $gap $target]
     if {$gap < 0.05} break
-    set loads [clock_net_pins [get_nets -of_objects [get_pins $root_pin]] input]
-    clock_buffer_loads $loads $cell ${prefix}_$round
+    set stages [expr {max(1, int(0.8 * $gap / $step))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set loads {}
+      foreach load [clock_net_pins [get_nets -of_objects [get_pins $root_pin]] input] {
+        if {$load ni $keep} { lappend loads $load }
+      }
+      clock_buffer_loads $loads $cell ${prefix}_[incr count]
+    }
     clock_refresh
+    set step [expr {max(0.02, ([clock_mean $clock slow] - $before) / $stages)}]
   }
 }
 

@@ -1,20 +1,83 @@
-# Top clock tree: scheduled offsets, clk_cfg matched to the core registers,
-# then repair against the built tree
+# Top clock tree: a matched branch to the channel clock pins, the top's
+# registers balanced to the channels' registers, scheduled offsets and the
+# clk_cfg registers matched to the core registers, then repair
 source [file join $::env(FLOW_PROJECT)/flow/scripts clock_schedule.tcl]
 
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+
+# Channel branch
+# A trunk buffer at the spine's centre feeds one buffer at each channel's
+# clock pin. The four channels are mirrored copies around the centre, so
+# the four branches match by construction.
+set block [ord::get_db_block]
+set root [[$block findInst u_core_clock_mux/u_mux] findITerm X]
+set channels {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mcc_channel"} { lappend channels $inst }
+}
+set x 0
+set y 0
+foreach channel $channels {
+  set box [[$channel findITerm clk] getBBox]
+  incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+  incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set trunk [odb::dbInst_create $block $buffer_master channel_clock_trunk]
+$trunk setLocation [expr {$x / [llength $channels]}] [expr {$y / [llength $channels]}]
+$trunk setPlacementStatus PLACED
+set trunk_net [odb::dbNet_create $block channel_clock_trunk_net]
+$trunk_net setSigType CLOCK
+[$trunk findITerm A] connect [$root getNet]
+[$trunk findITerm X] connect $trunk_net
+foreach channel $channels {
+  set name [$channel getName]
+  set box [[$channel findITerm clk] getBBox]
+  set branch [odb::dbInst_create $block $buffer_master ${name}_clock_buffer]
+  $branch setLocation [$box xMin] [$box yMin]
+  $branch setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block ${name}_clock]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect $trunk_net
+  [$branch findITerm X] connect $branch_net
+  [$channel findITerm clk] connect $branch_net
+}
+
+# Repeaters every 150 um on the trunk's wire from the root, and on each branch
+clock_repeat [$trunk findITerm A] sg13g2_buf_16 150 channel_clock_trunk
+foreach channel $channels {
+  set branch [$block findInst [$channel getName]_clock_buffer]
+  clock_repeat [$branch findITerm A] sg13g2_buf_16 150 [$channel getName]_clock
+}
+detailed_placement
 clock_refresh
+
+# Top registers behind the channels' registers
+# A channel's registers sit one channel insertion delay, taken from its
+# abstract, below its clock pin.
+set source [open $::env(CHANNEL_INSERTION)]
+set insertion [string trim [read $source]]
+close $source
+set channel_clocks [get_pins -of_objects [get_cells u_channel*] -filter "name == clk"]
+set channel_registers [expr {[clock_pins_mean $channel_clocks clk_core slow] + $insertion}]
+puts [format "channel registers at %.3f ns (insertion %.3f ns), top registers at %.3f ns" \
+  $channel_registers $insertion [clock_mean clk_core slow]]
+if {$channel_registers > [clock_mean clk_core slow]} {
+  schedule_behind u_core_clock_mux/u_mux/X clk_core $channel_registers sg13g2_buf_2 core_clock_delay \
+    [get_pins channel_clock_trunk/A]
+} else {
+  schedule_late $channel_clocks clk_core [expr {-$insertion}] sg13g2_buf_2 channel_clock_delay
+}
 
 # Estimator capture registers late, for the markers from the channel pins
 set capture_registers [get_cells {u_estimator/g_carrier*capture_*}]
 set capture_clocks [get_pins -of_objects $capture_registers -filter "name == CLK"]
 schedule_late $capture_clocks clk_core 0.40 sg13g2_buf_2 capture_clock_delay
 
-# The cfg tree is about a channel's insertion shorter than the core tree.
-# Stages ahead of its root bring its registers to the core registers' mean,
-# as the two clocks are timed together.
-schedule_match u_cfg_clock_mux/u_mux/X clk_cfg clk_core sg13g2_buf_2 cfg_clock_delay
+# The clk_cfg registers to the core registers' mean, as the two clocks are
+# timed together
+schedule_behind u_cfg_clock_mux/u_mux/X clk_cfg [clock_mean clk_core slow] sg13g2_buf_2 cfg_clock_delay
 
 detailed_placement
 clock_refresh
@@ -23,8 +86,8 @@ foreach corner {slow fast} {
   puts [format "schedule clk_cfg against clk_core, %s: %+.3f ns" $corner \
     [expr {[clock_mean clk_cfg $corner] - [clock_mean clk_core $corner]}]]
 }
-foreach pin [get_pins -of_objects [get_cells u_channel*] -filter "name == clk"] {
-  puts [format "channel clock %-20s slow %.3f ns  fast %.3f ns" [get_full_name $pin] \
+foreach pin $channel_clocks {
+  puts [format "channel clock %-16s slow %.3f ns  fast %.3f ns" [get_full_name $pin] \
     [clock_pin_arrival $pin clk_core slow] [clock_pin_arrival $pin clk_core fast]]
 }
 

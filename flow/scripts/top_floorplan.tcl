@@ -52,6 +52,17 @@ set spine_right $east_x
 set gap_bottom [expr {$south_y + $channel_height}]
 set gap_top $north_y
 
+# Plain channels
+# The two plain channels hold only repeaters. Soft blockages keep the
+# global placer's logic in the spine, so that the top's registers stay
+# within reach of one clock trunk, and leave the channels open to the
+# buffers that repair places later.
+foreach {x1 x2} [list $core_llx $spine_left $spine_right $core_urx] {
+  set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($gap_bottom * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($gap_top * $dbu)}]]
+  $blockage setSoft
+}
+
 # Pins
 proc bit_index {name} {
   if {[regexp {\[(\d+)\]$} $name -> index]} { return $index }

@@ -1,4 +1,4 @@
-# Channel views for the top: abstract LEF and one Liberty view a corner
+# Block views: abstract LEF and one Liberty view a corner
 # Run with CORNERS naming a single corner: with two loaded, the fast view
 # takes the slow clock-to-output and hides hold misses at the top.
 
@@ -29,6 +29,14 @@ if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
+
+# Mean register arrival behind the clock pin, which the top's tree allows for
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built [expr {[string index $stage 0] >= 4}]
+set clock [lindex [all_clocks] 0]
+set insertion [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_insertion_$::env(CORNERS).txt w]
+puts $insertion [format %.4f [mean_clock_arrival [get_name $clock]]]
+close $insertion
 
 foreach corner $::env(CORNERS) {
   write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
