@@ -10,6 +10,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
 
+# Electrical repair margins
+# The SRAM read-data pins allow 64 fF. The first full pass left six of them
+# at up to 88 fF after detailed routing, where global routing had estimated
+# them under the limit.
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 20
+
 # Antenna repair waits for detailed routing: after diode insertion at global
 # route, the step stopped making progress on the channel.
 export SKIP_ANTENNA_REPAIR = 1

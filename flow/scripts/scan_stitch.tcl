@@ -36,6 +36,32 @@ proc scan_net_of {iterm name} {
   return $net
 }
 
+# A buffer at a scan port, as the flow gives every other port before
+# placement, when the scan ports still had no logic
+proc scan_port_buffer {bterm} {
+  set block [ord::get_db_block]
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${name}_port_buffer]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  set outer [$bterm getNet]
+  set inner [odb::dbNet_create $block ${name}_port]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$outer getITerms] {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm X] connect $inner
+  } else {
+    $bterm disconnect
+    $bterm connect $inner
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm X] connect $inner
+  }
+}
+
 proc scan_build_chain {index flops} {
   set block [ord::get_db_block]
 
@@ -73,6 +99,8 @@ proc scan_build_chain {index flops} {
     }
   }
   $scan_out connect $previous
+  scan_port_buffer $scan_in
+  scan_port_buffer $scan_out
   puts "scan chain $index: [llength $flops] flops, [[lindex $flops 0] getName] to [[lindex $flops end] getName]"
 }
 
