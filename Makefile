@@ -27,16 +27,21 @@ ci:
 
 # Every level from a clean checkout to GDS, then sign-off at both levels.
 # A failing step doesn't stop the later ones; the target fails at the end.
-CHANNEL_FINAL = build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/base
-TOP_FINAL = build/flow/mcc_top/results/ihp-sg13g2/mcc_top/base
+VARIANT ?= base
+SIGNOFF_OUT ?= build/signoff
+CHANNEL_FINAL = build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/$(VARIANT)
+TOP_FINAL = build/flow/mcc_top/results/ihp-sg13g2/mcc_top/$(VARIANT)
 
 signoff:
-	$(MAKE) channel-final CHANNEL_VARIANT=base
-	$(MAKE) channel-abstract CHANNEL_VARIANT=base
-	$(MAKE) -o channel-abstract top-final top-abstract TOP_VARIANT=base CHANNEL_VARIANT=base
+	$(MAKE) channel-final CHANNEL_VARIANT=$(VARIANT)
+	$(MAKE) channel-abstract CHANNEL_VARIANT=$(VARIANT)
+	$(MAKE) -o channel-abstract top-final top-abstract TOP_VARIANT=$(VARIANT) CHANNEL_VARIANT=$(VARIANT)
 	status=0; \
-	$(SIGNOFF) run signoff/mcc_channel.toml -j 8 --out build/signoff/mcc_channel || status=1; \
-	$(SIGNOFF) run signoff/mcc_top.toml -j 8 --out build/signoff/mcc_top || status=1; \
+	$(SIGNOFF) run signoff/mcc_channel.toml -D variant=$(VARIANT) -j 8 \
+	  --out $(SIGNOFF_OUT)/mcc_channel || status=1; \
+	$(SIGNOFF) run signoff/mcc_top.toml -D variant=$(VARIANT) -D channel=$(CHANNEL_FINAL) \
+	  -D channel_report=$(SIGNOFF_OUT)/mcc_channel/report.json -j 8 \
+	  --out $(SIGNOFF_OUT)/mcc_top || status=1; \
 	exit $$status
 
 # Views for chip integration

@@ -4,6 +4,7 @@ design = "design.json"
 [vars]
 # The channel's views: variant ci in CI, base for the full pass
 channel = "build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/base"
+channel_report = "build/signoff/mcc_channel/report.json"
 variant = "base"
 
 [files]
@@ -19,6 +20,7 @@ name = "mcc_channel"
 lef = "$channel/mcc_channel.lef"
 lib = { slow = "$channel/mcc_channel_slow.lib", typical = "$channel/mcc_channel_typ.lib", fast = "$channel/mcc_channel_fast.lib" }
 gds = "$channel/6_final.gds"
+report = "$channel_report"
 
 [[mode]]
 name = "func"

@@ -42,3 +42,42 @@ foreach corner $::env(CORNERS) {
   write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 }
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+# On the pins' layer the obstruction stops where the east edge's pins
+# begin. Covered by it, the channel's pins were reached only across the
+# block, and the top's global route overflowed over the channels.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set east [[$block getDieArea] xMax]
+set pin_layers {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box xMax] != $east} continue
+      set layer [[$box getTechLayer] getName]
+      set edge [expr {[$box xMin] / double($dbu)}]
+      if {![dict exists $pin_layers $layer] || $edge < [dict get $pin_layers $layer]} {
+        dict set pin_layers $layer $edge
+      }
+    }
+  }
+}
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+set source [open $view]
+set lines [split [read $source] \n]
+close $source
+set target [open $view w]
+set layer ""
+set in_obstruction 0
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} { set in_obstruction 1 }
+  if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> name]} { set layer $name }
+  if {$in_obstruction && [dict exists $pin_layers $layer] &&
+      [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)(\s*;.*)$} $line -> head x1 y1 x2 y2 tail]} {
+    set x2 [expr {min($x2, [dict get $pin_layers $layer])}]
+    set line "$head$x1 $y1 $x2 $y2$tail"
+  }
+  puts $target $line
+}
+close $target

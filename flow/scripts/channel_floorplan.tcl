@@ -94,6 +94,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Each pin runs from the die edge to the core edge, so that the abstract's
+# obstruction can stop at the core and leave the pins open to the top.
 set track 0.42
 set pin_top [expr {$north_y - $halo_y - 5.0}]
 set pin_bottom [expr {$core_lly + $sram_height + $halo_y + 5.0}]
@@ -105,6 +107,6 @@ set index 0
 foreach name $pins {
   set y [expr {round(($pin_top - $index * $pin_step) / $track) * $track}]
   place_pin -pin_name $name -layer Metal3 -location [list $die_urx $y] \
-    -pin_size {1.0 0.2} -force_to_die_boundary
+    -pin_size {4.8 0.2} -force_to_die_boundary
   incr index
 }
