@@ -7,8 +7,11 @@ SIGNOFF ?= signoff
 
 help:
 	@echo "targets: cases model-test bench ci channel-place channel-final top-place top-final check-floorplan signoff handoff"
+	@echo "own checks: check-scan check-xprop check-static (check-flat-timing check-clocks check-floorplan-routed check-hold-share)"
 
 include flow/flow.mk
+include checks/sim.mk
+include checks/static.mk
 
 # Model and vectors
 cases:
@@ -25,8 +28,9 @@ bench:
 ci:
 	bash .ci/checks
 
-# Every level from a clean checkout to GDS, then sign-off at both levels.
-# A failing step doesn't stop the later ones; the target fails at the end.
+# Every level from a clean checkout to GDS, then sign-off at both levels and
+# the project's own checks. A failing step doesn't stop the later ones; the
+# target fails at the end.
 VARIANT ?= base
 SIGNOFF_OUT ?= build/signoff
 CHANNEL_FINAL = build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/$(VARIANT)
@@ -37,11 +41,13 @@ signoff:
 	$(MAKE) channel-abstract CHANNEL_VARIANT=$(VARIANT)
 	$(MAKE) -o channel-abstract top-final top-abstract TOP_VARIANT=$(VARIANT) CHANNEL_VARIANT=$(VARIANT)
 	status=0; \
-	$(SIGNOFF) run signoff/mcc_channel.toml -D variant=$(VARIANT) -j 8 \
+	$(SIGNOFF) run signoff/mcc_channel.toml -D variant=$(VARIANT) -j 8 --record \
 	  --out $(SIGNOFF_OUT)/mcc_channel || status=1; \
 	$(SIGNOFF) run signoff/mcc_top.toml -D variant=$(VARIANT) -D channel=$(CHANNEL_FINAL) \
-	  -D channel_report=$(SIGNOFF_OUT)/mcc_channel/report.json -j 8 \
+	  -D channel_report=$(SIGNOFF_OUT)/mcc_channel/report.json -j 8 --record \
 	  --out $(SIGNOFF_OUT)/mcc_top || status=1; \
+	$(MAKE) check-scan check-xprop check-static CHANNEL_VARIANT=$(VARIANT) TOP_VARIANT=$(VARIANT) \
+	  SIGNOFF_CHANNEL_OUT=$(abspath $(SIGNOFF_OUT))/mcc_channel SIGNOFF_TOP_OUT=$(abspath $(SIGNOFF_OUT))/mcc_top || status=1; \
 	exit $$status
 
 # Views for chip integration

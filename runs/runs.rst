@@ -4,8 +4,11 @@ Runs
 
 Each row is a run that decided something. Timing is setup at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.245 ns uncertainty, with ideal clocks
-before the tree. Hold is not judged before the tree. Area is standard-cell
-area after placement, SRAMs excluded.
+before the tree and propagated after it. Hold is not judged before the
+tree. From r05 on, WNS is the last that the flow reported (global route for
+the channel, after the tree for the top) and hold the flow's own after the
+tree; sign-off's figures are in the run records. Area is standard-cell area,
+SRAMs excluded.
 
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================
 Run   Level        RTL     Stage       WNS (ns)  TNS (ns)   Hold    Overflow  DRC    Area, utilization
@@ -17,4 +20,6 @@ r03   mcc_channel  HB1 19  placement   -0.049    -0.0       n/a     n/a       n/
 r03   mcc_top      HB1 19  placement   -1.89     -131.66    n/a     n/a       n/a    spine and channels
 r04   mcc_channel  HB1 19  placement   0.000     0.00       n/a     n/a       n/a    424,842 um2, 46.6%
 r04   mcc_top      HB1 19  placement   -0.10     -0.53      n/a     n/a       n/a    spine and channels
+r05   mcc_channel  HB1 19  GDS         +0.116    0.0        +0.05   0         0      460,411 um2, 50.5% routed
+r05   mcc_top      HB1 19  global rt.  -1.27     -38.9      +0.05   6,092     n/a    spine and channels
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================

@@ -1,0 +1,109 @@
+# Project checks of the routed design, for what signoff does not measure
+
+STATIC_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+STATIC_SCRIPTS := $(STATIC_PROJECT)/checks/static
+STATIC_BUILD ?= $(STATIC_PROJECT)/build/checks/static
+STATIC_TIMEOUT ?= 2h
+PDK_ROOT ?= /opt/pdk
+
+# Limits from the specification
+SLACK_LIMIT ?= 0.0
+CHANNEL_SKEW_LIMIT ?= 0.6
+BLOCK_SKEW_LIMIT ?= 0.8
+CHANNEL_INSERTION_LIMIT ?= 2.7
+BLOCK_INSERTION_LIMIT ?= 5.1
+CHANNEL_PIN_MATCH_LIMIT ?= 0.150
+SCHEDULE_TOLERANCE ?= 0.150
+UTILIZATION_GOAL ?= 52
+# The outline is set from the routed utilization, so only a figure outside
+# this band fails.
+UTILIZATION_BAND ?= 50 54
+PLAIN_CHANNEL_LIMIT ?= 40
+HOLD_SHARE_LIMIT ?= 8
+
+# Flat session inputs: each level's layout and parasitics from signoff, or
+# with FLAT_FROM=flow the routed ORFS databases and their single SPEF, which
+# then serves both corners
+FLAT_FROM ?= signoff
+SIGNOFF_CHANNEL_OUT ?= $(STATIC_PROJECT)/build/signoff/mcc_channel
+SIGNOFF_TOP_OUT ?= $(STATIC_PROJECT)/build/signoff/mcc_top
+ifeq ($(FLAT_FROM),flow)
+CHANNEL_NETLIST ?= $(STATIC_BUILD)/netlist/mcc_channel.v
+CHANNEL_SPEF_SLOW ?= $(CHANNEL_RESULTS)/6_final.spef
+CHANNEL_SPEF_FAST ?= $(CHANNEL_RESULTS)/6_final.spef
+TOP_NETLIST ?= $(STATIC_BUILD)/netlist/mcc_top.v
+TOP_SPEF_SLOW ?= $(TOP_RESULTS)/6_final.spef
+TOP_SPEF_FAST ?= $(TOP_RESULTS)/6_final.spef
+FLAT_NETLISTS = flat-netlists
+else
+CHANNEL_NETLIST ?= $(SIGNOFF_CHANNEL_OUT)/layout/final.v
+CHANNEL_SPEF_SLOW ?= $(SIGNOFF_CHANNEL_OUT)/parasitics/slow_1p08V_125C.spef
+CHANNEL_SPEF_FAST ?= $(SIGNOFF_CHANNEL_OUT)/parasitics/fast_1p32V_m40C.spef
+TOP_NETLIST ?= $(SIGNOFF_TOP_OUT)/layout/final.v
+TOP_SPEF_SLOW ?= $(SIGNOFF_TOP_OUT)/parasitics/slow_1p08V_125C.spef
+TOP_SPEF_FAST ?= $(SIGNOFF_TOP_OUT)/parasitics/fast_1p32V_m40C.spef
+endif
+
+CELL_LIBERTY ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_LIBERTY ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist
+FLAT_SLOW_LIBS ?= $(CELL_LIBERTY)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIBERTY)_slow_1p08V_125C.lib
+FLAT_FAST_LIBS ?= $(CELL_LIBERTY)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIBERTY)_fast_1p32V_m55C.lib
+
+# Routed databases of both levels
+CHANNEL_ROUTED_DB ?= $(CHANNEL_RESULTS)/6_final.odb
+TOP_ROUTED_DB ?= $(TOP_RESULTS)/6_final.odb
+
+FLAT_ENV = STATIC_BUILD=$(STATIC_BUILD) \
+  CHANNEL_NETLIST=$(CHANNEL_NETLIST) CHANNEL_SPEF_SLOW=$(CHANNEL_SPEF_SLOW) CHANNEL_SPEF_FAST=$(CHANNEL_SPEF_FAST) \
+  TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF_SLOW=$(TOP_SPEF_SLOW) TOP_SPEF_FAST=$(TOP_SPEF_FAST) \
+  FLAT_SLOW_LIBS="$(FLAT_SLOW_LIBS)" FLAT_FAST_LIBS="$(FLAT_FAST_LIBS)"
+STATIC_STA = timeout $(STATIC_TIMEOUT) sta -threads 2 -no_init -no_splash -exit
+STATIC_OPENROAD = timeout $(STATIC_TIMEOUT) openroad -threads 2 -no_init -no_splash -exit
+
+.PHONY: check-static check-flat-timing check-clocks check-floorplan-routed check-hold-share flat-netlists
+
+check-static: check-floorplan-routed check-hold-share check-clocks check-flat-timing
+
+check-static check-flat-timing check-clocks check-floorplan-routed check-hold-share flat-netlists: SHELL := /bin/bash
+
+# ORFS's 6_final.v lacks the antenna diodes that its SPEF names, so the flat
+# session reads netlists written afresh from the databases.
+flat-netlists:
+	@mkdir -p $(STATIC_BUILD)
+	@set -o pipefail; \
+	ROUTED_DB=$(CHANNEL_ROUTED_DB) NETLIST=$(CHANNEL_NETLIST) \
+	  $(STATIC_OPENROAD) $(STATIC_SCRIPTS)/routed_netlist.tcl 2>&1 | tee $(STATIC_BUILD)/netlist_channel.log && \
+	ROUTED_DB=$(TOP_ROUTED_DB) NETLIST=$(TOP_NETLIST) \
+	  $(STATIC_OPENROAD) $(STATIC_SCRIPTS)/routed_netlist.tcl 2>&1 | tee $(STATIC_BUILD)/netlist_top.log
+
+# One session a mode, both run before the verdict
+check-flat-timing: $(FLAT_NETLISTS)
+	@mkdir -p $(STATIC_BUILD)
+	@set -o pipefail; status=0; \
+	for mode in func shift; do \
+	  $(FLAT_ENV) FLAT_MODE=$$mode FLAT_SDC=$(STATIC_PROJECT)/constraints/mcc_top.$$mode.sdc SLACK_LIMIT=$(SLACK_LIMIT) \
+	    $(STATIC_STA) $(STATIC_SCRIPTS)/flat_timing.tcl 2>&1 | tee $(STATIC_BUILD)/flat_timing_$$mode.log || status=1; \
+	done; \
+	exit $$status
+
+check-clocks: $(FLAT_NETLISTS)
+	@mkdir -p $(STATIC_BUILD)
+	@set -o pipefail; \
+	$(FLAT_ENV) FLAT_MODE=func FLAT_SDC=$(STATIC_PROJECT)/constraints/mcc_top.func.sdc \
+	  CHANNEL_SKEW_LIMIT=$(CHANNEL_SKEW_LIMIT) BLOCK_SKEW_LIMIT=$(BLOCK_SKEW_LIMIT) \
+	  CHANNEL_INSERTION_LIMIT=$(CHANNEL_INSERTION_LIMIT) BLOCK_INSERTION_LIMIT=$(BLOCK_INSERTION_LIMIT) \
+	  CHANNEL_PIN_MATCH_LIMIT=$(CHANNEL_PIN_MATCH_LIMIT) SCHEDULE_TOLERANCE=$(SCHEDULE_TOLERANCE) \
+	  $(STATIC_STA) $(STATIC_SCRIPTS)/clocks.tcl 2>&1 | tee $(STATIC_BUILD)/clocks.log
+
+check-floorplan-routed:
+	@mkdir -p $(STATIC_BUILD)
+	@set -o pipefail; \
+	CHANNEL_ROUTED_DB=$(CHANNEL_ROUTED_DB) TOP_ROUTED_DB=$(TOP_ROUTED_DB) \
+	  UTILIZATION_GOAL=$(UTILIZATION_GOAL) UTILIZATION_BAND="$(UTILIZATION_BAND)" PLAIN_CHANNEL_LIMIT=$(PLAIN_CHANNEL_LIMIT) \
+	  $(STATIC_OPENROAD) $(STATIC_SCRIPTS)/floorplan_routed.tcl 2>&1 | tee $(STATIC_BUILD)/floorplan_routed.log
+
+check-hold-share:
+	@mkdir -p $(STATIC_BUILD)
+	@set -o pipefail; \
+	CHANNEL_ROUTED_DB=$(CHANNEL_ROUTED_DB) TOP_ROUTED_DB=$(TOP_ROUTED_DB) HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) \
+	  $(STATIC_OPENROAD) $(STATIC_SCRIPTS)/hold_share.tcl 2>&1 | tee $(STATIC_BUILD)/hold_share.log
