@@ -563,9 +563,10 @@ times a copy of the functional constraints with ``scan_en`` left free.
 Floorplan
 =========
 
-The block is a rectangle of 2,891.52 x 1,927.80 um (3:2, wider than tall,
-5,574,272 um2). The four channels, each 1,290.72 x 926.10 um, sit in a 2 x 2 array around a
-vertical spine of 265.92 um that holds all of the top's logic. Channel 0 is
+The block is a rectangle of 2,970.72 x 1,980.72 um (3:2, wider than tall,
+5,884,165 um2). The four channels, each 1,253.28 x 952.56 um, sit in a 2 x 2
+array around a vertical spine of 420.00 um that holds all of the top's
+logic. Channel 0 is
 north-west (R0), channel 1 south-west (MX), channel 2 north-east (MY) and
 channel 3 south-east (R180), so every channel's pin edge faces the spine and
 every channel's delay-line SRAMs lie along the die's north or south edge. The
@@ -601,12 +602,16 @@ and halos is 911,651 um2. It placed 428,541 um2 of cells (47.0%) and routed
 area after placement.
 
 The outline follows from those routed areas. At 52% the routed cells need
-885,400 um2, and the SRAMs and halos take another 289,400 um2, so the core
-needs about 1,174,800 um2. With the spine at 265.92 um, a plain channel of
-37.80 um and the 3:2 rectangle, a channel of 1,290.72 x 926.10 um (core
-1,281.12 x 918.54 um, 243 rows) gives 51.9%, and the die is 2,891.52 x
-1,927.80 um. This outline is fixed with the RTL freeze. A placed
-utilization of 46.5 to 50.5% on it is the floorplan check's band.
+885,400 um2, and the SRAMs and halos take another 289,400 um2, so the
+channel's core needs about 1,175,000 um2. A first cut at 1,290.72 x 926.10
+um routed at 52.1% (run r06), but the top then showed that the spine was too
+narrow: at 265.92 um it held 396,309 um2 of the top's cells after the tree,
+80% of its area, and global routing overflowed by over 20,000 in and around
+it. The spine is now 420.00 um, about 50% full. With a plain channel of
+37.80 um and the 3:2 rectangle, the channel becomes 1,253.28 x 952.56 um
+(core 1,243.68 x 945.00 um, 250 rows, 1,175,278 um2), and the die 2,970.72 x
+1,980.72 um. This outline is fixed with the RTL freeze. A placed utilization
+of 46.5 to 50.5% on it is the floorplan check's band.
 
 Partition port budgets
 ----------------------

@@ -47,8 +47,8 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 1
 
 # Floorplan
-export DIE_AREA = 0 0 1290.72 926.10
-export CORE_AREA = 4.80 3.78 1285.92 922.32
+export DIE_AREA = 0 0 1253.28 952.56
+export CORE_AREA = 4.80 3.78 1248.48 948.78
 export MACRO_PLACE_HALO = 20 20
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/channel_floorplan.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/cut_rows.tcl

@@ -50,8 +50,8 @@ export REMOVE_ABC_BUFFERS = 1
 export SYNTH_HIERARCHICAL = 1
 
 # Floorplan
-export DIE_AREA = 0 0 2891.52 1927.80
-export CORE_AREA = 22.08 18.90 2869.44 1908.90
+export DIE_AREA = 0 0 2970.72 1980.72
+export CORE_AREA = 22.08 18.90 2948.64 1961.82
 export MACRO_PLACE_HALO = 3 3
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/cut_rows.tcl
