@@ -57,7 +57,8 @@
       "+test=delay_sweep",
       "+test=rotation",
       "+test=clip",
-      "+test=axi"
+      "+test=axi",
+      "+test=full_scale"
     ]
   },
   "spec": "doc/plan.rst",
