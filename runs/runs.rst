@@ -22,4 +22,7 @@ r04   mcc_channel  HB1 19  placement   0.000     0.00       n/a     n/a       n/
 r04   mcc_top      HB1 19  placement   -0.10     -0.53      n/a     n/a       n/a    spine and channels
 r05   mcc_channel  HB1 19  GDS         +0.116    0.0        +0.05   0         0      460,411 um2, 50.5% routed
 r05   mcc_top      HB1 19  global rt.  -1.27     -38.9      +0.05   6,092     n/a    spine and channels
+r06   mcc_channel  HB1 19  GDS         +0.103    0.0        +0.055  0         0      462,129 um2, 52.1% routed
+r06   mcc_top      HB1 19  global rt.  -5.99     n/a        -20.70  >20,000   n/a    396,309 um2, spine 80%
+t06   mcc_top      HB1 19  routing     +0.107    0.0        +0.05   0         0      spine 420 um
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================

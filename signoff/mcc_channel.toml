@@ -74,3 +74,8 @@ driver = "sg13g2_buf_8"
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20.0
+
+# The kit's extra rules are left out, as at a release of a block of over
+# 10,000 cells; the main rules run in full.
+[decks]
+extra_rules = false

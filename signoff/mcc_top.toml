@@ -63,3 +63,8 @@ scheme = "other"
 from = ["rst_core_n", "rst_cfg_n"]
 modes = ["shift"]
 reason = "in shift the synchronizers are bypassed and the tester holds both reset pins high"
+
+# The kit's extra rules are left out, as at a release of a block of over
+# 10,000 cells; the main rules run in full.
+[decks]
+extra_rules = false

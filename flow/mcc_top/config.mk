@@ -30,6 +30,7 @@ export FLOW_PROJECT = $(PROJECT_ROOT)
 CHANNEL_VARIANT ?= base
 CHANNEL_RESULTS = $(PROJECT_ROOT)/build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/$(CHANNEL_VARIANT)
 export ADDITIONAL_LEFS = $(CHANNEL_RESULTS)/mcc_channel.lef
+export ADDITIONAL_GDS = $(CHANNEL_RESULTS)/6_final.gds
 export ADDITIONAL_LIBS = $(CHANNEL_RESULTS)/mcc_channel_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(CHANNEL_RESULTS)/mcc_channel_slow.lib
 export ADDITIONAL_FAST_LIBS = $(CHANNEL_RESULTS)/mcc_channel_fast.lib
