@@ -149,6 +149,77 @@ Faults and fixes
        centred on each carrier's target.
      - bench ``test=loop``
 
+Review of the first full pass
+=============================
+
+The floorplan, clock and scan sections changed during the first full pass
+(spine widened to 420 um, outline rederived, the top's own channel branch).
+They were reviewed again in the same way, against the routed databases of
+runs r06 and t06.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The routed t06 top misses setup by 0.10 ns at the slow corner on
+       ``u_estimator/offset[16]`` to ``loop_error[72]`` (7.48 ns of data),
+       where r06's record gave the global-route repair figure, +0.107 ns.
+     - medium
+     - Run records give sign-off's routed figures. The top on the final
+       outline (r07) is judged by sign-off; a miss there goes to the
+       pending list with its path.
+     - run r07, ``signoff run signoff/mcc_top.toml``
+   * - F2
+     - Channel 0's ``in_sample[31]`` pin lies 957 um from the spine centre,
+       not at most 0.7 mm, so five repeated stages (1.5 ns) leave the top
+       0.5 ns of the 2.0 ns budget, not 0.9 ns.
+     - low
+     - The partition port budgets are rederived from the pin map.
+     - flat timing (``make check-flat-timing``), r07
+   * - F3
+     - Offsets shrank 2.1 to 2.4 times from slow to fast, not 1.9 times:
+       ``u_ram_high`` ``A_CLK`` at -0.707 / -0.318 ns used 102 of the
+       150 ps allowed at the fast corner.
+     - low
+     - The schedule's text gives the measured ratio; the fast column stays,
+       and every listed pin is checked at both corners.
+     - ``make check-clocks``
+   * - F4
+     - Neither late offset is needed for setup (5.88 ns and 3.06 ns of
+       slack), and the estimator's capture offset leaves the top's thinnest
+       fast-corner hold, 0.04 ns.
+     - low
+     - Kept as scheduled: the hold repair covers it with 0.05 ns of margin,
+       and the offsets stay within the plan's tolerance.
+     - sign-off hold at the fast corner
+   * - F5
+     - The plan said the top's registers tap the trunk; the flow hangs their
+       delay stages on the root multiplexer beside it, so top-to-channel
+       paths share only the multiplexer (about 0.26 ns of derate).
+     - low
+     - The specification describes the tree as built.
+     - sign-off setup at the top
+   * - F6
+     - Scan figures were from the old outline: strips are 311 um wide and
+       channel chains 614 flops; the top's two core chains of 1,057 flops
+       set the shift length.
+     - low
+     - The figures are corrected.
+     - ``make check-scan``
+   * - F7
+     - ``scan_en`` is held constant in both signed-off modes, so its change
+       between shift and capture reaches about 12,500 pins untimed.
+     - low
+     - The specification says so. Capture runs at 25 MHz off ``scan_clk``,
+       and the tester holds ``scan_en`` for whole scan periods around it.
+     - not checked (listed)
+
 Known weaknesses
 ================
 
@@ -189,5 +260,5 @@ and each is listed so that it is not lost.
      - In a probe run through the stock clock-tree step, the channel's input
        registers (``u_delay_line/hold_data``) missed hold by up to 0.82 ns,
        because the port delays still counted from the ideal clock.
-     - open; the flow must source the SDC again after the tree (first full
-       pass)
+     - fixed: the flow reads the constraints again after the tree; r05 to
+       r07 had no hold miss after the tree

@@ -556,9 +556,13 @@ Until stitched, ``scan_out`` is tied low in the RTL.
 Stitching runs right after global placement. Each clock's scan flops are cut
 into as many strips as it has chains, across the long side of their spread,
 and each strip is walked in a serpentine of 20 um bands. A channel's strips
-are about 320 um wide, so its chains hold about 590 flops each. Because
+are about 311 um wide, so its chains hold 614 flops each, and the top's
+two core chains of 1,057 flops set the shift length. Because
 neighbouring flops are close, the scan paths need hold repair, so the flow
 times a copy of the functional constraints with ``scan_en`` left free.
+Both signed-off modes hold ``scan_en`` constant, so its change between shift
+and capture is not timed. Capture runs at 25 MHz off ``scan_clk``, and the
+tester holds ``scan_en`` for whole scan periods around it.
 
 Floorplan
 =========
@@ -618,9 +622,10 @@ Partition port budgets
 
 Every far end of a channel pin is a top register in the spine. Samples,
 delay settings and outputs meet the ingress, loop filter and combiner in the
-middle of the spine, at most 0.7 mm from a pin: 0.5 ns of clock to output
-and three repeated wire stages of 0.2 ns, so a 2.0 ns budget leaves the top
-0.9 ns of margin. The register file and the reset synchronizer sit at the
+middle of the spine, up to about 0.96 mm from a pin (channel 0's
+``in_sample[31]`` on the final outline): 0.5 ns of clock to output and five
+repeated wire stages of 0.2 ns, so a 2.0 ns budget leaves the top 0.5 ns of
+margin. The register file and the reset synchronizer sit at the
 north end, up to 1.8 mm from a southern channel's pins: eight stages,
 2.1 ns, so 3.0 ns. These budgets are the channel's own constraints and are
 not locked.
@@ -630,9 +635,9 @@ Clock tree and skew schedule
 
 The core clock enters at the top of the spine, runs down a trunk to its
 centre and branches symmetrically to the four channel clock pins, which must
-match within 150 ps. The top's own registers tap the trunk and are balanced
-to the channels' registers, which sit one channel insertion delay below
-their pin.
+match within 150 ps. The top's own registers hang off the same root and are
+balanced to the channels' registers, which sit one channel insertion delay
+below their pin.
 
 In the flow, the channel clock pins are taken off the clock net while the
 tree builder makes the register tree, because its own balance of the
@@ -641,7 +646,10 @@ nanoseconds. The trunk is then a buffer at the centre of the four channel
 clock pins, with repeaters every 150 um from the root multiplexer, and a
 buffer at each pin. The channel's insertion delay, which its abstract
 records beside its timing views, sets where the top's registers must sit,
-and stages ahead of the register tree's root move them there. The ``clk_cfg`` tree gets the same insertion delay as the core
+and stages ahead of the register tree's root move them there. Top-to-channel
+paths therefore share only the root multiplexer.
+
+The ``clk_cfg`` tree gets the same insertion delay as the core
 registers at both corners, because the two clocks are timed together and, in
 ``shift``, both carry ``scan_clk`` to chain ends that the scan ports time from
 one mean arrival. Channel insertion must stay within 2.7 ns, the block's
@@ -650,7 +658,9 @@ and 0.8 ns across the block.
 
 The schedule below gives each intended offset against the mean arrival of
 the level's other registers, at each corner against its own column. Offsets
-built from buffers shrink about 1.9 times from the slow to the fast corner.
+built from buffers shrink about 1.9 times from the slow to the fast corner
+by the cells' data; the routed runs showed 2.1 to 2.4 times, which keeps
+every listed pin within its 150 ps at both corners.
 
 ==============================================  ============  ============  ==========================================
 Pins                                            Slow (ns)     Fast (ns)     Reason

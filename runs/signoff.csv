@@ -1,0 +1,25 @@
+name,figure,value
+mcc_channel,bench_cycles,32972
+mcc_channel,bench_latency_cycles_carrier0,57
+mcc_channel,bench_latency_cycles_carrier1,57
+mcc_channel,bench_latency_cycles_carrier2,57
+mcc_channel,bench_latency_cycles_carrier3,57
+mcc_channel,bench_latency_excess_carrier0,30
+mcc_channel,bench_latency_excess_carrier1,30
+mcc_channel,bench_latency_excess_carrier2,30
+mcc_channel,bench_latency_excess_carrier3,30
+mcc_channel,bench_output_samples_per_cycle,1
+mcc_channel,bench_stream_end_ns,268163
+mcc_channel,bench_stream_start_ns,201041
+mcc_channel,cell_area_um2,463048
+mcc_channel,core_area_um2,1.17528e+06
+mcc_channel,die_area_um2,1.19382e+06
+mcc_channel,excepted_endpoints,0
+mcc_channel,exceptions,4
+mcc_channel,hold_slack_ns,0.038143
+mcc_channel,period_ns,8.138
+mcc_channel,power_mw,27.2352
+mcc_channel,setup_slack_ns,-0.004016
+mcc_channel,synth_cells,31013
+mcc_channel,timed_endpoints,15260
+mcc_channel,wire_length_um,1.13854e+06

@@ -11,52 +11,68 @@ proportional-integral loop steers each carrier's delay against the fronthaul
 time reference. The block is one top, `mcc_top`, holding four copies of one
 hardened partition, `mcc_channel`, with 12 SRAM macros in all.
 
-![Placed channel partition, run r04](runs/r04_channel_placed.png)
+![Routed channel partition, run r07](runs/r07_channel_routed.png)
 
-The design is **not signed off**. Both levels are placed within 5% of the
-period at the slow corner (run r04); clock trees, routing, GDS and the full
-sign-off run are still to come, so no hand-off view exists yet.
+The design is **not signed off**. Both levels go to GDS from a clean build
+(`make signoff`, run r07). The channel's sign-off run passes every check
+but two: one setup endpoint 4 ps short at the slow corner, which needs an
+ECO stage that is not written yet, and the mutant bar, which stands open in
+`tb/pending`. The top's figures are in run r07's record. Open items are
+listed in `signoff/pending` and `tb/pending`.
+
+RTL freeze: the RTL is frozen at commit 64b31c3 (`rtl/` has not changed
+since). From here an RTL change needs a reason from a report, a review or a
+failing test, written in its commit. The outline is fixed with it: channel
+1,253.28 x 952.56 um, die 2,970.72 x 1,980.72 um (5,884,165 um2), as
+`doc/plan.rst` derives in its floorplan section.
 
 ## Targets and results
 
-Figures name the run record in `runs/` that made them; the r04 figures come
-from the RTL and flow of commit 64b31c3. "Not measured" means no run has
-produced the figure yet. Closed so far: function, throughput, latency, and
-placement of both levels within 5% of the period. Open: everything from the
-clock tree on, and the cell count, which is well above the plan.
+Figures name the run that made them (records in `runs/`). r07 is
+`make signoff VARIANT=r07` on commit bad815e, whose flow and RTL are those
+of this README's commit.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 1 composite sample per cycle | 1.0 | bench `test=workload` |
-| Latency beyond delay and group delay | at most 31 cycles, equal for every carrier | 30, all four carriers | bench `test=latency` |
-| Setup, slow corner, 5% OCV | no violation after routing | placed channel 0.000 ns, top -0.10 ns (placement only, ideal clocks) | r04 |
-| Hold, slow and fast corners | no violation | not measured | |
-| Partition utilization | 52% (routed) | 46.6% placed on 1,296.00 x 941.22 um (routed not yet measured) | r04 |
-| Plain channels | at most 40 um | 37.80 um (10 rows, placed top) | r04 |
-| Skew within a partition / across the block | 0.6 ns / 0.8 ns | not measured (no clock tree yet) | |
-| Insertion delay from partition pin / block root | 2.7 ns / 5.1 ns | not measured | |
-| Partition clock pins matched | within 150 ps | not measured | |
-| Scheduled offsets | within 150 ps of plan | not measured | |
-| Hold buffers | under 8% of cell area per level | not measured | |
-| Static IR drop | 3% per rail (2% channel, 1% top) | not measured | |
+| Throughput | 1 composite sample per cycle | 1.0 | r07 channel sign-off, bench `test=workload` |
+| Latency beyond delay and group delay | at most 31 cycles, equal for every carrier | 30, all four carriers | r07 channel sign-off, bench `test=latency` |
+| Setup, slow corner, 5% OCV | no violation | channel -0.004 ns at one endpoint of 5,082 (open); top: see r07 | r07 |
+| Hold, slow and fast corners | no violation | channel +0.038 ns worst | r07 |
+| Partition utilization | 52% (routed) | 52.3% (462,939 um2 of cells over 885,869 um2, core less SRAMs and halos) | r07 |
+| Plain channels | at most 40 um | 37.80 um, both | r07 (`make check-floorplan-routed`) |
+| Skew within a partition / across the block | 0.6 ns / 0.8 ns | see r07 record | r07 (`make check-clocks`) |
+| Insertion delay from partition pin / block root | 2.7 ns / 5.1 ns | see r07 record | r07 (`make check-clocks`) |
+| Partition clock pins matched | within 150 ps | see r07 record | r07 |
+| Scheduled offsets | within 150 ps of plan | channel SRAM -0.779 / -0.372 ns, loop inputs +0.424 / +0.184 ns (flow's figures) | r07 |
+| Hold buffers | under 8% of cell area per level | channel 0.36% | r07 |
+| Static IR drop | 3% per rail (2% channel, 1% top) | channel passes its 2.0% | r07 channel sign-off |
+| Coverage | 90% lines and branches | 98.6% lines, 97.9% branches | CI clone run on ce3773b |
 | Cells | about 84,000 planned | 139,314 synthesized: 31,016 per channel, 15,250 at the top (HB1 19 taps, ABC buffers included) | r04 |
 
 ## The project's own checks
 
-Each was seen to fail once on a bad input before it was trusted.
+Each was seen to fail once on a bad input; the input and the failure are in
+the run record named.
 
 | Check | What it holds | Seen failing on |
 |---|---|---|
 | `model/selftest.py` | the model against the filter, Farrow and NCO properties | an expected delay one sample off |
-| `flow/check_floorplan.tcl` | placed utilization band, SRAM orientation and halos, pin edge, routing layers, scan flops | 48.2% utilization on the 918.54 um channel (CI run before r04); a 30 um halo; a TopMetal1 signal layer |
+| `flow/check_floorplan.tcl` | placed utilization band, SRAM orientation and halos, pin edge, routing layers, scan flops, every scan chain traced from `scan_out` to `scan_in` | the unstitched CI channel of ce3773b (chains through tie cells), 54.7% utilization |
 | `make ci-place` checks | unconstrained endpoints, SDC names that match nothing, macro legality, supply connection | 1,112 floating scan pins on a stand-in; a port name that does not exist in the shift SDC |
+| `make check-scan` | a pattern flushed through all 20 chains of the final netlists, every scan flop on a chain | a channel netlist with one flop cut out of each chain (12,467 of 12,471) |
+| `make check-xprop` | Icarus four-state run: `out_valid` and the AXI control outputs known after reset | no reset applied (`s_axil_bvalid` unknown in 400 of 400 cycles) |
+| `make check-flat-timing` | setup and hold across the hierarchy, both modes, slow and fast | a missing SPEF; a top without its clock tree (-35.2 ns) |
+| `make check-clocks` | skew, insertion delays, channel pin match, every scheduled pin against its column, clk_cfg against clk_core | the schedule tolerance tightened to 50 ps (14 failures) |
+| `make check-floorplan-routed` | routed channel utilization, plain channel widths | the placed channel (47.0%) |
+| `make check-hold-share` | hold-buffer share of cell area per level | the limit tightened to 0.1% |
 
 ## Required tools
 
 The project uses the tools installed on the build machine: the sign-off
 command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off),
-OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys, Verilator,
-Python 3 with NumPy, and the IHP SG13G2 kit in `$PDK_ROOT`.
+OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD, OpenSTA and Yosys,
+Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the IHP SG13G2
+kit in `$PDK_ROOT`.
 
 ## Test command
 
@@ -65,7 +81,7 @@ make ci
 ```
 
 runs the model self-test, `signoff run signoff/mcc_top.toml --only
-lock,design,bench,mutants`, the channel through global placement with its
+lock,design,bench,mutants,coverage`, the channel through global placement with its
 own checks (unconstrained endpoints, constraints that match nothing, macro
 legality, unconnected supplies), the floorplan and scan rule check,
 `signoff run --early` on the placed channel and on the top's synthesized
@@ -76,7 +92,8 @@ netlist. CI (`.ci/run`) installs what these use and calls it.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
-| `tb/` | the self-checking top-level testbench (eleven runs) |
+| `tb/` | the self-checking top-level testbench (twelve runs), and the scan shift and four-state netlist benches |
+| `checks/` | the project's own checks of the netlists and the routed design |
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated vectors of the bench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
@@ -92,5 +109,9 @@ netlist. CI (`.ci/run`) installs what these use and calls it.
 | `make bench` | sign-off's lock, design and bench checks |
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make channel-place`, `make top-place` | the flow through placement |
-| `make channel-abstract` | the channel's LEF and timing views, one corner a session |
+| `make channel-final`, `make top-final` | the flow to GDS |
+| `make channel-abstract`, `make top-abstract` | LEF and timing views, one corner a session |
+| `make signoff` | every level from a clean build to GDS, both sign-off runs and the own checks (`VARIANT=` names the build) |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/` |
+| `make check-scan`, `make check-xprop`, `make check-static` | the project's own checks |
 | `make ci` | the CI checks |
