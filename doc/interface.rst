@@ -114,6 +114,9 @@ table or core register access while the core is held  SLVERR, nothing changes, `
 access pending when the core reset asserts            SLVERR, ``rdata`` 0
 ====================================================  ========================================
 
+Registers and table words are 32 bits on word addresses. Address bits 1 and
+0 are ignored, so an access at 0x0006 reaches the register at 0x0004.
+
 "Core registers" are those marked *core* below. ``wstrb`` applies to every
 writable register and to table words, byte by byte. Because transactions are
 taken one at a time, a write of ``CONTROL`` always takes effect before any

@@ -52,6 +52,11 @@ these r06 channel views with a 420 um spine (variant ``t06``, a die of
    global route repair   final |  WNS 0.107 ns
    [INFO DRT-0199]   Number of violations = 0.
 
+That +0.107 ns is the flow's figure at global route. The routed t06
+database, timed afterwards with its extracted parasitics, missed setup by
+0.10 ns at the slow corner on ``u_estimator/offset[16]`` to
+``loop_error[72]`` (design review, item F1).
+
 The channel clock pins there arrived within 10 ps of each other (1.497 to
 1.507 ns slow), clk_cfg's registers within 0.039 ns (slow) and 0.068 ns
 (fast) of the core registers, and the estimator's capture registers at

@@ -7,7 +7,9 @@ Each row is a run that decided something. Timing is setup at the slow corner
 before the tree and propagated after it. Hold is not judged before the
 tree. From r05 on, WNS is the last that the flow reported (global route for
 the channel, after the tree for the top) and hold the flow's own after the
-tree; sign-off's figures are in the run records. Area is standard-cell area,
+tree; from r07 on, sign-off's own figures (setup at the slow corner, the
+worst hold of any mode and corner). The t06 setup figure is from the review
+of its routed database. Area is standard-cell area,
 SRAMs excluded.
 
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================
@@ -24,5 +26,7 @@ r05   mcc_channel  HB1 19  GDS         +0.116    0.0        +0.05   0         0 
 r05   mcc_top      HB1 19  global rt.  -1.27     -38.9      +0.05   6,092     n/a    spine and channels
 r06   mcc_channel  HB1 19  GDS         +0.103    0.0        +0.055  0         0      462,129 um2, 52.1% routed
 r06   mcc_top      HB1 19  global rt.  -5.99     n/a        -20.70  >20,000   n/a    396,309 um2, spine 80%
-t06   mcc_top      HB1 19  routing     +0.107    0.0        +0.05   0         0      spine 420 um
+t06   mcc_top      HB1 19  GDS         -0.10     n/a        n/a     0         n/a    spine 420 um (flow +0.107)
+r07   mcc_channel  HB1 19  sign-off    -0.004    -0.004     +0.038  0         0      462,939 um2, 52.3% routed
+r07   mcc_top      HB1 19  sign-off    -0.505    -10.31     -0.002  0         0      spine 420 um, DRC/LVS pass
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================

@@ -23,3 +23,28 @@ mcc_channel,setup_slack_ns,-0.004016
 mcc_channel,synth_cells,31013
 mcc_channel,timed_endpoints,15260
 mcc_channel,wire_length_um,1.13854e+06
+mcc_top,bench_cycles,32972
+mcc_top,bench_latency_cycles_carrier0,57
+mcc_top,bench_latency_cycles_carrier1,57
+mcc_top,bench_latency_cycles_carrier2,57
+mcc_top,bench_latency_cycles_carrier3,57
+mcc_top,bench_latency_excess_carrier0,30
+mcc_top,bench_latency_excess_carrier1,30
+mcc_top,bench_latency_excess_carrier2,30
+mcc_top,bench_latency_excess_carrier3,30
+mcc_top,bench_output_samples_per_cycle,1
+mcc_top,bench_stream_end_ns,268163
+mcc_top,bench_stream_start_ns,201041
+mcc_top,cell_area_um2,342301
+mcc_top,core_area_um2,5.68607e+06
+mcc_top,die_area_um2,5.88416e+06
+mcc_top,excepted_endpoints,2752
+mcc_top,exceptions,12
+mcc_top,hold_slack_ns,-0.002289
+mcc_top,max_delays_ns,64.414
+mcc_top,period_ns,8.138
+mcc_top,power_mw,137.606
+mcc_top,setup_slack_ns,-0.504926
+mcc_top,synth_cells,15250
+mcc_top,timed_endpoints,11955
+mcc_top,wire_length_um,1.5829e+06

@@ -58,13 +58,18 @@ from = ["rst_core_n", "rst_cfg_n"]
 modes = ["func"]
 reason = "outside reset pins, asserted and released through reset_sync in their own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_cfg_n"]
-modes = ["shift"]
-reason = "in shift the synchronizers are bypassed and the tester holds both reset pins high"
-
 # The kit's extra rules are left out, as at a release of a block of over
 # 10,000 cells; the main rules run in full.
 [decks]
 extra_rules = false
+
+# AXI4-Lite, as the interface specification gives it
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register file answers OKAY or SLVERR only, so bit 0 of both responses is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "registers are 32-bit words on word addresses; the byte offset bits are ignored"

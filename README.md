@@ -14,39 +14,39 @@ hardened partition, `mcc_channel`, with 12 SRAM macros in all.
 ![Routed channel partition, run r07](runs/r07_channel_routed.png)
 
 The design is **not signed off**. Both levels go to GDS from a clean build
-(`make signoff`, run r07). The channel's sign-off run passes every check
-but two: one setup endpoint 4 ps short at the slow corner, which needs an
-ECO stage that is not written yet, and the mutant bar, which stands open in
-`tb/pending`. The top's figures are in run r07's record. Open items are
-listed in `signoff/pending` and `tb/pending`.
+(`make signoff VARIANT=r07`, run r07). The channel's sign-off run is OPEN:
+every check passes, DRC and LVS among them, except one setup endpoint 4 ps
+short at the slow corner and the mutant bar, both listed. The top's run
+passes DRC, LVS, routing, IR drop, clocks, the bench, coverage and mutants,
+and misses setup on the AXI read path by 0.505 ns and the gate-level runs
+from a random start. Every open item is in `signoff/pending` with its figure.
 
 RTL freeze: the RTL is frozen at commit 64b31c3 (`rtl/` has not changed
 since). From here an RTL change needs a reason from a report, a review or a
 failing test, written in its commit. The outline is fixed with it: channel
-1,253.28 x 952.56 um, die 2,970.72 x 1,980.72 um (5,884,165 um2), as
-`doc/plan.rst` derives in its floorplan section.
+1,253.28 x 952.56 um, die 2,970.72 x 1,980.72 um (5,884,165 um2), as the
+specification derives in its floorplan section.
 
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). r07 is
-`make signoff VARIANT=r07` on commit bad815e, whose flow and RTL are those
-of this README's commit.
+`make signoff VARIANT=r07` on commit bad815e.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 1 composite sample per cycle | 1.0 | r07 channel sign-off, bench `test=workload` |
-| Latency beyond delay and group delay | at most 31 cycles, equal for every carrier | 30, all four carriers | r07 channel sign-off, bench `test=latency` |
-| Setup, slow corner, 5% OCV | no violation | channel -0.004 ns at one endpoint of 5,082 (open); top: see r07 | r07 |
-| Hold, slow and fast corners | no violation | channel +0.038 ns worst | r07 |
-| Partition utilization | 52% (routed) | 52.3% (462,939 um2 of cells over 885,869 um2, core less SRAMs and halos) | r07 |
-| Plain channels | at most 40 um | 37.80 um, both | r07 (`make check-floorplan-routed`) |
-| Skew within a partition / across the block | 0.6 ns / 0.8 ns | see r07 record | r07 (`make check-clocks`) |
-| Insertion delay from partition pin / block root | 2.7 ns / 5.1 ns | see r07 record | r07 (`make check-clocks`) |
-| Partition clock pins matched | within 150 ps | see r07 record | r07 |
-| Scheduled offsets | within 150 ps of plan | channel SRAM -0.779 / -0.372 ns, loop inputs +0.424 / +0.184 ns (flow's figures) | r07 |
-| Hold buffers | under 8% of cell area per level | channel 0.36% | r07 |
-| Static IR drop | 3% per rail (2% channel, 1% top) | channel passes its 2.0% | r07 channel sign-off |
-| Coverage | 90% lines and branches | 98.6% lines, 97.9% branches | CI clone run on ce3773b |
+| Throughput | 1 composite sample per cycle | 1.0 | r07 sign-off, bench `test=workload` |
+| Latency beyond delay and group delay | at most 31 cycles, equal for every carrier | 30, all four carriers | r07 sign-off, bench `test=latency` |
+| Setup, slow corner, 5% OCV | no violation | channel -0.004 ns (1 endpoint), top -0.505 ns (52 endpoints, AXI read path), flat -0.505 ns | r07 |
+| Hold, slow and fast corners | no violation | channel +0.038 ns; top -0.002 ns (1 endpoint, shift, fast); flat func +0.020 ns, flat shift -0.015 ns (same endpoint) | r07 |
+| Partition utilization | 52% (routed) | 52.3% | r07 (`make check-floorplan-routed`) |
+| Plain channels | at most 40 um | 37.80 um, both | r07 |
+| Skew within a partition / across the block | 0.6 ns / 0.8 ns | 0.203 / 0.405 ns (slow), 0.085 / 0.120 ns (fast) | r07 (`make check-clocks`) |
+| Insertion delay from partition pin / block root | 2.7 ns / 5.1 ns | 1.796 / 3.214 ns (slow) | r07 (`make check-clocks`) |
+| Partition clock pins matched | within 150 ps | 30 ps slow, 17 ps fast | r07 (`make check-clocks`) |
+| Scheduled offsets | within 150 ps of plan | worst 93 ps (SRAM `A_CLK`, fast) | r07 (`make check-clocks`) |
+| Hold buffers | under 8% of cell area per level | channel 0.39%, top 0.54% | r07 (`make check-hold-share`) |
+| Static IR drop | 3% per rail (2% channel, 1% top) | channel 0.119%, top 0.149% (137.6 mW with four channels) | r07 sign-off |
+| Coverage | 90% lines and branches | 98.6% lines, 97.9% branches | r07 sign-off |
 | Cells | about 84,000 planned | 139,314 synthesized: 31,016 per channel, 15,250 at the top (HB1 19 taps, ABC buffers included) | r04 |
 
 ## The project's own checks
