@@ -256,6 +256,19 @@ and each is listed so that it is not lost.
        error, through its smoothness bound. A Farrow that swapped two
        samples' ``mu`` failed only that run.
      - open; the bench needs a bit-exact run with a moving delay
+   * - The top's output after a random power-up state
+     - Gate-level runs of the top start every register at a random value.
+       For 21 to 26 cycles after the stream starts the composite output
+       differs from the model, and ``CLIP_COUNT`` counts three clips that
+       never happened. RTL runs start from zero and pass. The top has
+       registers without reset in the ingress, estimator, loop filter and
+       combiner; which of them reaches the output is not yet found.
+     - open (run r07, sign-off gatesim)
+   * - AXI read decode in one ``clk_cfg`` cycle
+     - The read address goes from the pins through the register file's
+       decode to ``s_axil_rdata`` in the 9.3 ns that the 6.5 ns input budget
+       leaves, and misses by 0.505 ns once routed.
+     - open (run r07); an ECO sizing round or a registered read address
    * - Input hold at the channel ports before the SDC follows the tree
      - In a probe run through the stock clock-tree step, the channel's input
        registers (``u_delay_line/hold_data``) missed hold by up to 0.82 ns,

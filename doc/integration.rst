@@ -9,23 +9,31 @@ page covers what the surrounding chip must provide and what it receives.
 State of the hand-off
 =====================
 
-The block is placed at both levels but has no clock tree, routing or GDS
-yet, so no hand-off view exists. The views listed below are what the
-Makefile will produce once the flow runs to the end; until then, figures in
-the run records are placement estimates.
+Both levels are routed and streamed to GDS (run r07), and ``make handoff
+VARIANT=r07`` copies the views below into ``build/handoff/``. The block is
+not signed off: the open items, with their figures, are listed in the
+project's pending list, and the top misses setup on its AXI read path by
+0.505 ns at the slow corner.
 
-===================  ==============================================  ==============
-View                 Contents                                        State
-===================  ==============================================  ==============
-GDS                  ``mcc_top`` with the four channels              not built
-LEF                  abstract of ``mcc_top``                         not built
-Liberty              ``mcc_top`` at slow, typical and fast            not built
-Netlist              final Verilog of both levels                    not built
-SPEF                 extracted parasitics of both levels             not built
-SDC                  ``constraints/mcc_top.func.sdc``, ``.shift.sdc``  in repository
+===================  ==============================================  =====================
+View                 Contents                                        From
+===================  ==============================================  =====================
+GDS                  ``mcc_top`` with the four channels merged       ``make top-final``
+LEF                  abstract of ``mcc_top`` and of ``mcc_channel``  ``make top-abstract``
+Liberty              both levels at slow, typical and fast, one      ``make top-abstract``,
+                     corner written per session                      ``make channel-abstract``
+Netlist              final Verilog of both levels                    the flow's final stage
+SPEF                 extracted parasitics of both levels             the flow's final stage
+SDC                  ``func`` and ``shift`` of both levels           ``constraints/``
 Skew schedule        *Turracher-MCC design specification*, *Clock     in repository
                      tree and skew schedule*
-===================  ==============================================  ==============
+===================  ==============================================  =====================
+
+The SDCs take their port budgets from the mean clock arrival at the
+block's registers through a small Tcl helper (``at_mean_arrival``) of the
+sign-off tools installed on the build machine; a chip-level run needs the
+same helper, or the port delays replaced by numbers taken from the routed
+block's clock report.
 
 Clocks and resets
 =================
@@ -67,5 +75,6 @@ Scan
 
 There are 20 chains: ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` belong to
 channel ``k``, bits 16 and 17 to the top's ``clk_core`` registers and 18 and
-19 to its ``clk_cfg`` registers. The chains are not stitched yet, so
-``scan_out`` reads 0.
+19 to its ``clk_cfg`` registers. A channel's chains hold 614 flops each and
+the top's 1,057, 1,057, 266 and 267, so a shift needs 1,057 ``scan_clk``
+cycles. In functional mode ``scan_out`` shows the last flop of each chain.

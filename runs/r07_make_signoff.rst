@@ -83,6 +83,29 @@ check-static`` from the target):
    PASS plain channels 37.80 um and 37.80 um (limit 40 um)
    PASS hold buffer share: channel 0.39%, top 0.54% (limit under 8%)
 
+Channel insertion is counted from the output of the top buffer that drives
+each channel's clock pin, so it is an upper bound; the pin match is taken
+at the first cells inside each channel.
+
+Each own check was run once on a bad input during this pass, and failed:
+
+.. code-block:: text
+
+   make check-floorplan CHANNEL_VARIANT=ci        (the unstitched CI channel of ce3773b)
+     FAIL: chain 0 passes _158__1 (sg13g2_tielo) ... FAIL: utilization 54.7% is outside 46.5 to 50.5%
+   make check-scan, channel netlist with one flop cut out of each chain
+     total: 12467 flops on chains, limit 12471 scan flops in the netlists, FAIL
+   make check-xprop XPROP_RESET_CYCLES=0
+     s_axil_bvalid: unknown in 400 of 400 cycles ..., FAIL
+   make check-flat-timing TOP_SPEF_SLOW=<missing file>
+     FAIL flat timing: could not run: TOP_SPEF_SLOW names no readable file
+   make check-clocks SCHEDULE_TOLERANCE=0.05      (on r06 with t06)
+     FAIL slow offsets of top estimator capture, 68 pins, worst against plan: +0.139 ns (limit +-0.050 ns)
+   make check-floorplan-routed CHANNEL_ROUTED_DB=<placed r05 channel>
+     FAIL channel utilization, core less SRAMs and halos: 47.0% (goal 52%) (limit 50.0 to 54.0%)
+   make check-hold-share HOLD_SHARE_LIMIT=0.1
+     FAIL mcc_channel hold buffer share: 0.38% (limit under 0.1%)
+
 =========================  ==============  ===============
 Figure                     r06 / t06       r07
 =========================  ==============  ===============

@@ -41,7 +41,7 @@ Figures name the run that made them (records in `runs/`). r07 is
 | Partition utilization | 52% (routed) | 52.3% | r07 (`make check-floorplan-routed`) |
 | Plain channels | at most 40 um | 37.80 um, both | r07 |
 | Skew within a partition / across the block | 0.6 ns / 0.8 ns | 0.203 / 0.405 ns (slow), 0.085 / 0.120 ns (fast) | r07 (`make check-clocks`) |
-| Insertion delay from partition pin / block root | 2.7 ns / 5.1 ns | 1.796 / 3.214 ns (slow) | r07 (`make check-clocks`) |
+| Insertion delay from partition pin / block root | 2.7 ns / 5.1 ns | 1.796 ns (from the top buffer at the pin, an upper bound) / 3.214 ns (slow) | r07 (`make check-clocks`) |
 | Partition clock pins matched | within 150 ps | 30 ps slow, 17 ps fast | r07 (`make check-clocks`) |
 | Scheduled offsets | within 150 ps of plan | worst 93 ps (SRAM `A_CLK`, fast) | r07 (`make check-clocks`) |
 | Hold buffers | under 8% of cell area per level | channel 0.39%, top 0.54% | r07 (`make check-hold-share`) |
@@ -51,8 +51,8 @@ Figures name the run that made them (records in `runs/`). r07 is
 
 ## The project's own checks
 
-Each was seen to fail once on a bad input; the input and the failure are in
-the run record named.
+Each was seen to fail once on a bad input; run r07's record gives the input
+and the failure for those added in the first full pass.
 
 | Check | What it holds | Seen failing on |
 |---|---|---|
