@@ -256,14 +256,18 @@ and each is listed so that it is not lost.
        error, through its smoothness bound. A Farrow that swapped two
        samples' ``mu`` failed only that run.
      - open; the bench needs a bit-exact run with a moving delay
-   * - The top's output after a random power-up state
+   * - The output after a random power-up state
      - Gate-level runs of the top start every register at a random value.
        For 21 to 26 cycles after the stream starts the composite output
        differs from the model, and ``CLIP_COUNT`` counts three clips that
-       never happened. RTL runs start from zero and pass. The top has
-       registers without reset in the ingress, estimator, loop filter and
-       combiner; which of them reaches the output is not yet found.
-     - open (run r07, sign-off gatesim)
+       never happened. RTL runs start from zero and pass. The cause is in
+       the channel: at lock the delay line
+       registers the SRAM's read-data output before the macro has been
+       read since power-up, so the macro's random output latch enters the
+       Farrow as one sample. An RTL run with random initial values shows
+       it too (``+verilator+rand+reset+2``).
+     - open (run r07, sign-off gatesim); the delay line must register zero
+       unless a read was issued
    * - AXI read decode in one ``clk_cfg`` cycle
      - The read address goes from the pins through the register file's
        decode to ``s_axil_rdata`` in the 9.3 ns that the 6.5 ns input budget
