@@ -272,7 +272,8 @@ and each is listed so that it is not lost.
      - The read address goes from the pins through the register file's
        decode to ``s_axil_rdata`` in the 9.3 ns that the 6.5 ns input budget
        leaves, and misses by 0.505 ns once routed.
-     - open (run r07); an ECO sizing round or a registered read address
+     - fixed by the flow: the top repairs setup to 0.6 ns of margin before
+       routing, and r08 met +0.049 ns
    * - Input hold at the channel ports before the SDC follows the tree
      - In a probe run through the stock clock-tree step, the channel's input
        registers (``u_delay_line/hold_data``) missed hold by up to 0.82 ns,

@@ -29,4 +29,5 @@ r06   mcc_top      HB1 19  global rt.  -5.99     n/a        -20.70  >20,000   n/
 t06   mcc_top      HB1 19  GDS         -0.10     n/a        n/a     0         n/a    spine 420 um (flow +0.107)
 r07   mcc_channel  HB1 19  sign-off    -0.004    -0.004     +0.038  0         0      462,939 um2, 52.3% routed
 r07   mcc_top      HB1 19  sign-off    -0.505    -10.31     -0.002  0         0      spine 420 um, DRC/LVS pass
+r08   mcc_top      HB1 19  sign-off    +0.049    0.0        +0.017  0         0      343,290 um2, DRC/LVS pass
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================

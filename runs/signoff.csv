@@ -40,11 +40,11 @@ mcc_top,core_area_um2,5.68607e+06
 mcc_top,die_area_um2,5.88416e+06
 mcc_top,excepted_endpoints,2752
 mcc_top,exceptions,12
-mcc_top,hold_slack_ns,-0.002289
+mcc_top,hold_slack_ns,0.016751
 mcc_top,max_delays_ns,64.414
 mcc_top,period_ns,8.138
 mcc_top,power_mw,137.606
-mcc_top,setup_slack_ns,-0.504926
+mcc_top,setup_slack_ns,0.048962
 mcc_top,synth_cells,15250
 mcc_top,timed_endpoints,11955
 mcc_top,wire_length_um,1.5829e+06

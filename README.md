@@ -14,12 +14,14 @@ hardened partition, `mcc_channel`, with 12 SRAM macros in all.
 ![Routed channel partition, run r07](runs/r07_channel_routed.png)
 
 The design is **not signed off**. Both levels go to GDS from a clean build
-(`make signoff VARIANT=r07`, run r07). The channel's sign-off run is OPEN:
-every check passes, DRC and LVS among them, except one setup endpoint 4 ps
-short at the slow corner and the mutant bar, both listed. The top's run
-passes DRC, LVS, routing, IR drop, clocks, the bench, coverage and mutants,
-and misses setup on the AXI read path by 0.505 ns and the gate-level runs
-from a random start. Every open item is in `signoff/pending` with its figure.
+(`make signoff VARIANT=r07`, run r07; the top rebuilt with wider repair
+margins in run r08). The channel's sign-off run is OPEN: every check passes,
+DRC and LVS among them, except one setup endpoint 4 ps short at the slow
+corner and the mutant bar, both listed. The top's run (r08) passes timing in
+every mode and corner, DRC, LVS, routing, IR drop, clocks, the bench,
+coverage and mutants; its gate-level runs from a random start fail, with the
+cause found in the channel's delay line. Every open item is in
+`signoff/pending` with its figure.
 
 RTL freeze: the RTL is frozen at commit 64b31c3 (`rtl/` has not changed
 since). From here an RTL change needs a reason from a report, a review or a
@@ -30,21 +32,22 @@ specification derives in its floorplan section.
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). r07 is
-`make signoff VARIANT=r07` on commit bad815e.
+`make signoff VARIANT=r07` on commit bad815e; r08 is the top rebuilt on
+commit 9ccc97a with r07's channel.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Throughput | 1 composite sample per cycle | 1.0 | r07 sign-off, bench `test=workload` |
 | Latency beyond delay and group delay | at most 31 cycles, equal for every carrier | 30, all four carriers | r07 sign-off, bench `test=latency` |
-| Setup, slow corner, 5% OCV | no violation | channel -0.004 ns (1 endpoint), top -0.505 ns (52 endpoints, AXI read path), flat -0.505 ns | r07 |
-| Hold, slow and fast corners | no violation | channel +0.038 ns; top -0.002 ns (1 endpoint, shift, fast); flat func +0.020 ns, flat shift -0.015 ns (same endpoint) | r07 |
+| Setup, slow corner, 5% OCV | no violation | channel -0.004 ns (1 endpoint, r07); top +0.049 ns (r08); flat -0.004 ns (the channel's endpoint, r07 with r08) | r07, r08 |
+| Hold, slow and fast corners | no violation | channel +0.038 ns (r07); top +0.017 ns (r08); flat func +0.052 ns (r07 with r08) | r07, r08 |
 | Partition utilization | 52% (routed) | 52.3% | r07 (`make check-floorplan-routed`) |
 | Plain channels | at most 40 um | 37.80 um, both | r07 |
-| Skew within a partition / across the block | 0.6 ns / 0.8 ns | 0.203 / 0.405 ns (slow), 0.085 / 0.120 ns (fast) | r07 (`make check-clocks`) |
-| Insertion delay from partition pin / block root | 2.7 ns / 5.1 ns | 1.796 ns (from the top buffer at the pin, an upper bound) / 3.214 ns (slow) | r07 (`make check-clocks`) |
-| Partition clock pins matched | within 150 ps | 30 ps slow, 17 ps fast | r07 (`make check-clocks`) |
+| Skew within a partition / across the block | 0.6 ns / 0.8 ns | 0.203 / 0.415 ns (slow), 0.085 / 0.128 ns (fast) | r08 (`make check-clocks`) |
+| Insertion delay from partition pin / block root | 2.7 ns / 5.1 ns | 1.788 ns (from the top buffer at the pin, an upper bound) / 3.180 ns (slow) | r08 (`make check-clocks`) |
+| Partition clock pins matched | within 150 ps | 26 ps slow, 15 ps fast | r08 (`make check-clocks`) |
 | Scheduled offsets | within 150 ps of plan | worst 93 ps (SRAM `A_CLK`, fast) | r07 (`make check-clocks`) |
-| Hold buffers | under 8% of cell area per level | channel 0.39%, top 0.54% | r07 (`make check-hold-share`) |
+| Hold buffers | under 8% of cell area per level | channel 0.39% (r07), top 0.78% (r08) | `make check-hold-share` |
 | Static IR drop | 3% per rail (2% channel, 1% top) | channel 0.119%, top 0.149% (137.6 mW with four channels) | r07 sign-off |
 | Coverage | 90% lines and branches | 98.6% lines, 97.9% branches | r07 sign-off |
 | Cells | about 84,000 planned | 139,314 synthesized: 31,016 per channel, 15,250 at the top (HB1 19 taps, ABC buffers included) | r04 |
