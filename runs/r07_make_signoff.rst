@@ -6,10 +6,12 @@ r07: make signoff on the final outline, both levels to GDS
 rebuilt both levels from nothing on the outline fixed with the RTL freeze
 (channel 1,253.28 x 952.56 um, die 2,970.72 x 1,980.72 um, spine 420 um),
 then ran both sign-off configurations and the project's own checks. The
-channel took 42 minutes on 8 threads and the top 34. The channel's first
-sign-off run in this build stopped on two open-item lists (``tb/pending``
-beside ``signoff/pending``); they were merged (fd43c8d) before the target's
-own sign-off steps ran. The top's configuration then gained two ``[[allow]]``
+channel took 42 minutes on 8 threads and the top 34. While the flow ran, a CI
+run on a clean clone stopped on two open-item lists (``tb/pending`` beside
+``signoff/pending``); they were merged (fd43c8d) before the target's own
+sign-off steps ran. A channel sign-off run started by hand on the same
+build, before the pending rows existed, gave the same checks as the
+target's. The top's configuration then gained two ``[[allow]]``
 entries and lost an empty shift-mode crossing entry, after the run below;
 ``--only structure,crossings`` passed with them (out ``build/signoff/r07/top_structure``).
 

@@ -30,6 +30,8 @@ The project's checks on this top with r07's channel:
 
    FAIL func setup slow: WNS -0.004 ns, TNS -0.016 ns, 4 failing endpoints   (the channel's endpoint, four copies)
    PASS func hold slow: WNS 0.213 ns;  PASS func hold fast: WNS 0.052 ns
+   PASS shift setup slow: WNS 5.055 ns; PASS shift hold slow: 0.045 ns; PASS shift hold fast: 0.015 ns
+   PASS scan shift   (20 chains, 12,471 flops);  PASS xprop
    PASS slow skew across the block, 12295 registers: 0.415 ns (limit 0.800 ns)
    PASS slow insertion from port clk_core: 3.180 ns (limit 5.100 ns)
    PASS slow channel clock pins at their first cells, max - min: 0.026 ns (limit 0.150 ns)
