@@ -76,3 +76,8 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/channel_cts.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+
+# Setup repair margin. In r07 the path from the NCO's cosine register into the
+# mixer's product tree met +0.067 ns with global-route parasitics and missed by
+# 0.004 ns once extracted, so the channel repairs to 0.2 ns.
+export SETUP_SLACK_MARGIN = 0.2
