@@ -259,15 +259,16 @@ and each is listed so that it is not lost.
    * - The output after a random power-up state
      - Gate-level runs of the top start every register at a random value.
        For 21 to 26 cycles after the stream starts the composite output
-       differs from the model, and ``CLIP_COUNT`` counts three clips that
-       never happened. RTL runs start from zero and pass. The cause is in
-       the channel: at lock the delay line
-       registers the SRAM's read-data output before the macro has been
-       read since power-up, so the macro's random output latch enters the
-       Farrow as one sample. An RTL run with random initial values shows
-       it too (``+verilator+rand+reset+2``).
-     - open (run r07, sign-off gatesim); the delay line must register zero
-       unless a read was issued
+       differed from the model, and ``CLIP_COUNT`` counted three clips that
+       never happened. The filter clear of a channel is low while it is
+       unlocked, and it can be low from power-up with no falling edge.
+       Simulation applies an asynchronous clear only on that edge, and the
+       Farrow's clock gates were closed while unlocked, so its registers
+       kept their power-up values into the first output. Silicon holds them
+       clear by level. An RTL run with random initial values
+       (``+verilator+rand+reset+2``) shows the same.
+     - fixed in RTL: the Farrow's clock gates are open while unlocked; all
+       12 bench runs pass from zeros, ones and three random starts
    * - AXI read decode in one ``clk_cfg`` cycle
      - The read address goes from the pins through the register file's
        decode to ``s_axil_rdata`` in the 9.3 ns that the 6.5 ns input budget
