@@ -240,5 +240,33 @@ Port                      Dir  Width  Function
 ``sample_double``         out  1      one-cycle pulse
 ========================  ===  =====  ===========================================================
 
-A table request while ``hold`` is asserted inside the channel is not done and
-is answered by no ``table_done``; the top never issues one then.
+Channel table port
+------------------
+
+A request in cycle ``c`` reads or writes the table macro at the edge that ends
+cycle ``c + 1``, and ``table_done`` is high in cycle ``c + 4``. A read's word
+is on ``table_read_data`` from cycle ``c + 4`` until the next access is done. A
+write sets the bytes whose ``table_byte_enable`` bit is 1 and keeps the others.
+A request while ``enable`` is high is answered in cycle ``c + 4`` with
+``table_done`` and ``table_error`` both high, and the table and
+``table_read_data`` are unchanged.
+
+Inside the channel, ``rst_n`` is retimed into a hold and a clear. Hold is
+asserted in every cycle in which ``rst_n`` is low and in the first two cycles
+in which it is high again. A reset that meets a request has these outcomes,
+where ``c`` is the request's cycle:
+
+================================================  ===========================================
+Cycles in which ``rst_n`` is low                  Outcome
+================================================  ===========================================
+hold asserted in cycle ``c``                      the request is dropped: no ``table_done``,
+                                                  the table is unchanged
+``rst_n`` low in cycle ``c + 1``                  the same: the macro is not accessed
+``rst_n`` low first in cycle ``c + 2`` or         a write stands, but no ``table_done``
+``c + 3``                                         follows
+``rst_n`` low first in cycle ``c + 4``            the access is complete and ``table_done`` is
+                                                  high in cycle ``c + 4``
+================================================  ===========================================
+
+The top never issues a request while a channel's hold is asserted, and its
+register file answers an access that meets a core reset with SLVERR.

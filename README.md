@@ -95,7 +95,7 @@ netlist. CI (`.ci/run`) installs what these use and calls it.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
-| `tb/` | the self-checking top-level testbench (twelve runs), and the scan shift and four-state netlist benches |
+| `tb/` | the self-checking top-level testbench (twelve runs), the partition bench of `mcc_channel` at its own ports (three runs), and the scan shift and four-state netlist benches |
 | `checks/` | the project's own checks of the netlists and the routed design |
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated vectors of the bench |
