@@ -84,7 +84,8 @@ make ci
 ```
 
 runs the model self-test, `signoff run signoff/mcc_top.toml --only
-lock,design,bench,mutants,coverage`, the channel through global placement with its
+lock,design,bench,mutants,coverage`, the channel's bench runs (the partition
+bench among them), the channel through global placement with its
 own checks (unconstrained endpoints, constraints that match nothing, macro
 legality, unconnected supplies), the floorplan and scan rule check,
 `signoff run --early` on the placed channel and on the top's synthesized
@@ -113,6 +114,7 @@ netlist. CI (`.ci/run`) installs what these use and calls it.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make channel-place`, `make top-place` | the flow through placement |
 | `make channel-final`, `make top-final` | the flow to GDS |
+| `make channel-eco` | timing ECO on the routed channel against sign-off's parasitics, into the variant `CHANNEL_VARIANT_eco` |
 | `make channel-abstract`, `make top-abstract` | LEF and timing views, one corner a session |
 | `make signoff` | every level from a clean build to GDS, both sign-off runs and the own checks (`VARIANT=` names the build) |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/` |
