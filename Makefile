@@ -29,27 +29,29 @@ ci:
 	bash .ci/checks
 
 # Every level from a clean checkout to GDS, then sign-off at both levels and
-# the project's own checks. The routed channel goes through the timing ECO
-# (variant VARIANT_eco), and the top is built on that. A failing step after
-# the flow doesn't stop the later ones; the target fails at the end.
+# the project's own checks. Each routed level goes through the ECO stage
+# (variant VARIANT_eco), and the top is built on the channel's. A failing step
+# after the flow doesn't stop the later ones; the target fails at the end.
 VARIANT ?= base
 SIGNOFF_OUT ?= build/signoff
-CHANNEL_SIGNED = $(VARIANT)_eco
-CHANNEL_FINAL = build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/$(CHANNEL_SIGNED)
-TOP_FINAL = build/flow/mcc_top/results/ihp-sg13g2/mcc_top/$(VARIANT)
+SIGNED = $(VARIANT)_eco
+CHANNEL_FINAL = build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/$(SIGNED)
+TOP_FINAL = build/flow/mcc_top/results/ihp-sg13g2/mcc_top/$(SIGNED)
 
 signoff:
 	$(MAKE) channel-final CHANNEL_VARIANT=$(VARIANT)
 	$(MAKE) channel-eco CHANNEL_VARIANT=$(VARIANT)
-	$(MAKE) channel-abstract CHANNEL_VARIANT=$(CHANNEL_SIGNED)
-	$(MAKE) -o channel-abstract top-final top-abstract TOP_VARIANT=$(VARIANT) CHANNEL_VARIANT=$(CHANNEL_SIGNED)
+	$(MAKE) channel-abstract CHANNEL_VARIANT=$(SIGNED)
+	$(MAKE) -o channel-abstract top-final TOP_VARIANT=$(VARIANT) CHANNEL_VARIANT=$(SIGNED)
+	$(MAKE) top-eco TOP_VARIANT=$(VARIANT) CHANNEL_VARIANT=$(SIGNED)
+	$(MAKE) top-abstract TOP_VARIANT=$(SIGNED) CHANNEL_VARIANT=$(SIGNED)
 	status=0; \
-	$(SIGNOFF) run signoff/mcc_channel.toml -D variant=$(CHANNEL_SIGNED) -j 8 --record \
+	$(SIGNOFF) run signoff/mcc_channel.toml -D variant=$(SIGNED) -j 8 --record \
 	  --out $(SIGNOFF_OUT)/mcc_channel || status=1; \
-	$(SIGNOFF) run signoff/mcc_top.toml -D variant=$(VARIANT) -D channel=$(CHANNEL_FINAL) \
+	$(SIGNOFF) run signoff/mcc_top.toml -D variant=$(SIGNED) -D channel=$(CHANNEL_FINAL) \
 	  -D channel_report=$(SIGNOFF_OUT)/mcc_channel/report.json -j 8 --record \
 	  --out $(SIGNOFF_OUT)/mcc_top || status=1; \
-	$(MAKE) check-scan check-xprop check-static CHANNEL_VARIANT=$(CHANNEL_SIGNED) TOP_VARIANT=$(VARIANT) \
+	$(MAKE) check-scan check-xprop check-static CHANNEL_VARIANT=$(SIGNED) TOP_VARIANT=$(SIGNED) \
 	  SIGNOFF_CHANNEL_OUT=$(abspath $(SIGNOFF_OUT))/mcc_channel SIGNOFF_TOP_OUT=$(abspath $(SIGNOFF_OUT))/mcc_top || status=1; \
 	exit $$status
 

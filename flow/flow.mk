@@ -17,7 +17,7 @@ TOP_VARIANT ?= base
 CHANNEL_RESULTS = $(FLOW_BUILD)/mcc_channel/results/ihp-sg13g2/mcc_channel/$(CHANNEL_VARIANT)
 CHANNEL_LOGS = $(FLOW_BUILD)/mcc_channel/logs/ihp-sg13g2/mcc_channel/$(CHANNEL_VARIANT)
 
-.PHONY: channel-synth channel-place channel-final channel-eco channel-abstract top-synth top-place top-final top-abstract check-floorplan ci-place ci-place-checks
+.PHONY: channel-synth channel-place channel-final channel-eco channel-abstract top-synth top-place top-final top-eco top-abstract check-floorplan ci-place ci-place-checks
 
 channel-synth:
 	$(ORFS_CHANNEL) FLOW_VARIANT=$(CHANNEL_VARIANT) synth
@@ -29,29 +29,37 @@ channel-place:
 channel-final:
 	$(ORFS_CHANNEL) FLOW_VARIANT=$(CHANNEL_VARIANT) finish
 
-# Timing ECO on the routed channel, as the variant $(CHANNEL_VARIANT)_eco:
-# sizing and buffers against sign-off's parasitics, incremental routing, fill,
+# ECO on a routed level, as the variant VARIANT_eco: slew, capacitance and
+# timing repaired against sign-off's parasitics, incremental routing, fill,
 # then the flow's own final report and GDS. The netlist from synthesis goes
-# with it for sign-off.
-ECO_VARIANT = $(CHANNEL_VARIANT)_eco
-ECO_RESULTS = $(FLOW_BUILD)/mcc_channel/results/ihp-sg13g2/mcc_channel/$(ECO_VARIANT)
-ECO_PARASITICS = $(FLOW_PROJECT)/build/signoff/$(CHANNEL_VARIANT)_parasitics
+# with it for sign-off. Arguments: level, ORFS command, variant, sign-off
+# options.
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.03
-channel-eco:
-	rm -rf $(FLOW_BUILD)/mcc_channel/*/ihp-sg13g2/mcc_channel/$(ECO_VARIANT)
-	cd $(FLOW_PROJECT) && signoff run signoff/mcc_channel.toml -D variant=$(CHANNEL_VARIANT) --only slack \
-	  -j 4 --out $(ECO_PARASITICS) || true
-	mkdir -p $(ECO_RESULTS)
-	cp $(CHANNEL_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
-	cp $(CHANNEL_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
-	cp $(CHANNEL_RESULTS)/1_2_yosys.v $(CHANNEL_RESULTS)/clock_period.txt $(ECO_RESULTS)/
-	$(ORFS_CHANNEL) FLOW_VARIANT=$(ECO_VARIANT) run \
+ECO_SLEW_MARGIN ?= 10
+ECO_CAP_MARGIN ?= 10
+
+define level_eco
+	rm -rf $(FLOW_BUILD)/$(1)/*/ihp-sg13g2/$(1)/$(3)_eco
+	cd $(FLOW_PROJECT) && signoff run signoff/$(1).toml -D variant=$(3) $(4) --only slack \
+	  -j 4 --out build/signoff/$(1)_$(3)_parasitics || true
+	mkdir -p $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)_eco
+	cd $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1) && cp $(3)/6_final.odb $(3)_eco/6_eco_in.odb && \
+	  cp $(3)/6_final.sdc $(3)_eco/6_eco_in.sdc && cp $(3)/1_2_yosys.v $(3)/clock_period.txt $(3)_eco/
+	$(2) FLOW_VARIANT=$(3)_eco run \
 	  RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \
-	  ECO_PARASITICS=$(ECO_PARASITICS)/parasitics \
-	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ORFS_CHANNEL) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	  ECO_PARASITICS=$(FLOW_PROJECT)/build/signoff/$(1)_$(3)_parasitics/parasitics \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
+	cp $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)_eco/6_1_fill.sdc $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(3)_eco/6_final.sdc
+	$(2) FLOW_VARIANT=$(3)_eco do-6_report do-gds
+endef
+
+channel-eco:
+	$(call level_eco,mcc_channel,$(ORFS_CHANNEL),$(CHANNEL_VARIANT),)
+
+top-eco:
+	$(call level_eco,mcc_top,$(ORFS_TOP) CHANNEL_VARIANT=$(CHANNEL_VARIANT),$(TOP_VARIANT),-D channel=$(CHANNEL_RESULTS))
 
 # Views of the channel, one corner to a session. CI takes them from the
 # placed channel, the full flow from the routed one.

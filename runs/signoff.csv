@@ -11,18 +11,18 @@ mcc_channel,bench_latency_excess_carrier3,30
 mcc_channel,bench_output_samples_per_cycle,1
 mcc_channel,bench_stream_end_ns,268163
 mcc_channel,bench_stream_start_ns,201041
-mcc_channel,cell_area_um2,463048
+mcc_channel,cell_area_um2,460241
 mcc_channel,core_area_um2,1.17528e+06
 mcc_channel,die_area_um2,1.19382e+06
 mcc_channel,excepted_endpoints,0
 mcc_channel,exceptions,4
-mcc_channel,hold_slack_ns,0.038143
+mcc_channel,hold_slack_ns,0.051199
 mcc_channel,period_ns,8.138
-mcc_channel,power_mw,27.2352
-mcc_channel,setup_slack_ns,-0.004016
-mcc_channel,synth_cells,31013
-mcc_channel,timed_endpoints,15260
-mcc_channel,wire_length_um,1.13854e+06
+mcc_channel,power_mw,32.1858
+mcc_channel,setup_slack_ns,0.366347
+mcc_channel,synth_cells,30905
+mcc_channel,timed_endpoints,15258
+mcc_channel,wire_length_um,1.12051e+06
 mcc_top,bench_cycles,32972
 mcc_top,bench_latency_cycles_carrier0,57
 mcc_top,bench_latency_cycles_carrier1,57
@@ -35,16 +35,16 @@ mcc_top,bench_latency_excess_carrier3,30
 mcc_top,bench_output_samples_per_cycle,1
 mcc_top,bench_stream_end_ns,268163
 mcc_top,bench_stream_start_ns,201041
-mcc_top,cell_area_um2,342301
+mcc_top,cell_area_um2,343319
 mcc_top,core_area_um2,5.68607e+06
 mcc_top,die_area_um2,5.88416e+06
-mcc_top,excepted_endpoints,2752
+mcc_top,excepted_endpoints,2748
 mcc_top,exceptions,12
-mcc_top,hold_slack_ns,0.016751
+mcc_top,hold_slack_ns,0.003401
 mcc_top,max_delays_ns,64.414
 mcc_top,period_ns,8.138
-mcc_top,power_mw,137.606
-mcc_top,setup_slack_ns,0.048962
+mcc_top,power_mw,157.484
+mcc_top,setup_slack_ns,0.196446
 mcc_top,synth_cells,15250
-mcc_top,timed_endpoints,11955
-mcc_top,wire_length_um,1.5829e+06
+mcc_top,timed_endpoints,11951
+mcc_top,wire_length_um,1.58297e+06

@@ -1,4 +1,4 @@
-# Timing ECO on a routed database, against extracted parasitics
+# Electrical and timing ECO on a routed database, against extracted parasitics
 # Reads 6_eco_in.odb and .sdc from the ECO variant with the SPEFs of a sign-off
 # run on the same database, and writes 6_1_fill.odb and .sdc there, so that the
 # flow's final report and GDS steps follow.
@@ -10,8 +10,8 @@ source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # Parasitics from sign-off's extraction, one file a corner. The flow's own
-# extraction reads the nominal rules at both corners, and r07's mixer path
-# was 0.33 ns better there than at sign-off.
+# extraction reads the nominal rules at both corners, and read r07's channel
+# 0.33 ns better than sign-off did.
 foreach corner {slow fast} {
   set spef [glob -nocomplain $::env(ECO_PARASITICS)/${corner}_*.spef]
   if {[llength $spef] != 1} {
@@ -22,14 +22,18 @@ foreach corner {slow fast} {
 
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
-puts "eco: before, setup [format %.4f $setup_before] ns, hold [format %.4f $hold_before] ns"
+# The fanout count crashes OpenSTA on the top (CheckFanouts::check), so only
+# slew and capacitance decide whether the ECO runs
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: before, setup [format %.4f $setup_before] ns, hold [format %.4f $hold_before] ns, $electrical_before slew or capacitance violations"
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+report_check_types -max_slew -max_capacitance -violators
 
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
 
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin} {
-  puts "eco: no change, both slacks are within their margins"
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $electrical_before == 0} {
+  puts "eco: no change, both slacks are within their margins and no electrical limit is broken"
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   file copy -force $::env(RESULTS_DIR)/6_eco_in.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
   exit
@@ -47,9 +51,10 @@ source $::env(FASTROUTE_TCL)
 source $::env(FLOW_PROJECT)/flow/scripts/global_route_layers.tcl
 global_route -start_incremental
 
-# Sizing and new buffers only. Pin swaps, cloning and buffer removal move
-# connections between cells that stay in place, which the wire cleanup below
-# would not see.
+# Sizing and new buffers only, slew and capacitance first. Pin swaps, cloning
+# and buffer removal move connections between cells that stay in place, which
+# the wire cleanup below would not see.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
