@@ -40,10 +40,49 @@ if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $electrica
 }
 
 # Cells as routed, to find what the repair changes
-set block [ord::get_db_block]
+set ::block [ord::get_db_block]
+set block $::block
 array set placed {}
 foreach inst [$block getInsts] {
   set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Next drive strength of a cell's own function, or nothing at the largest
+proc stronger_cell {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> function drive]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells ${function}_*] {
+    set name [get_name $cell]
+    if {[regexp "^${function}_(\\d+)\$" $name -> size] && $size > $drive
+        && ($best eq "" || $size < $best_drive)} {
+      set best $name
+      set best_drive $size
+    }
+  }
+  return $best
+}
+
+# Drivers of the nets over a slew or capacitance limit, from the checks'
+# own report
+proc electrical_drivers {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  set drivers [dict create]
+  foreach line [split $report \n] {
+    if {![string match "*VIOLATED*" $line]} continue
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  return [dict keys $drivers]
 }
 
 remove_fillers
@@ -51,11 +90,30 @@ source $::env(FASTROUTE_TCL)
 source $::env(FLOW_PROJECT)/flow/scripts/global_route_layers.tcl
 global_route -start_incremental
 
-# Sizing and new buffers only, slew and capacitance first. Pin swaps, cloning
-# and buffer removal move connections between cells that stay in place, which
-# the wire cleanup below would not see.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+# Slew and capacitance by sizing the drivers up, one drive step a round. The
+# nets keep their wires, so their extracted parasitics stay valid. In r09 the
+# resizer's own electrical repair put new buffers on the top's loop filter
+# whose routed loads (197 fF on a size-1 buffer) cost 0.34 ns of setup.
+for {set round 1} {$round <= 3} {incr round} {
+  set resized 0
+  foreach name [electrical_drivers] {
+    set master [[[$::block findInst $name] getMaster] getName]
+    set stronger [stronger_cell $master]
+    if {$stronger eq ""} {
+      puts "eco: $name ($master) has no stronger size"
+      continue
+    }
+    replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $stronger
+    puts "eco: round $round, $name $master to $stronger"
+    incr resized
+  }
+  if {$resized == 0} break
+}
+
+# Setup by sizing alone, for the same reason; hold needs its delay buffers.
+# Pin swaps, cloning and buffer removal move connections between cells that
+# stay in place, which the wire cleanup below would not see.
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup"
 repair_timing -hold -hold_margin $hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
 # Only new and resized cells move in legalization
