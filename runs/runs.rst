@@ -30,4 +30,7 @@ t06   mcc_top      HB1 19  GDS         -0.10     n/a        n/a     0         n/
 r07   mcc_channel  HB1 19  sign-off    -0.004    -0.004     +0.038  0         0      462,939 um2, 52.3% routed
 r07   mcc_top      HB1 19  sign-off    -0.505    -10.31     -0.002  0         0      spine 420 um, DRC/LVS pass
 r08   mcc_top      HB1 19  sign-off    +0.049    0.0        +0.017  0         0      343,290 um2, DRC/LVS pass
+r09   mcc_channel  HB1 19  sign-off    +0.366    0.0        +0.051  0         0      460,241 um2, 51.9% routed, PASS
+r09   mcc_top      HB1 19  sign-off    +0.196    0.0        +0.003  0         0      343,319 um2, 4 pins over slew
+r09e  mcc_top      HB1 19  ECO         +0.196    0.0        +0.004  0         0      slack and electrical pass
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================
