@@ -223,8 +223,8 @@ runs r06 and t06.
 Known weaknesses
 ================
 
-These were found while the design was built and tested. None is fixed yet,
-and each is listed so that it is not lost.
+These were found while the design was built and tested. Each is listed so
+that it is not lost, with its state.
 
 .. list-table::
    :header-rows: 1
@@ -269,6 +269,18 @@ and each is listed so that it is not lost.
        (``+verilator+rand+reset+2``) shows the same.
      - fixed in RTL: the Farrow's clock gates are open while unlocked; all
        12 bench runs pass from zeros, ones and three random starts
+   * - Channel mutants that the top-level bench cannot reach
+     - Of the 30 channel mutants in the all-modules draw, the top-level bench
+       catches 25, one short of the bar. ``table_error`` stuck at 0 and the
+       channel's hold released one edge late show only at the channel's own
+       ports, since the register file refuses a table access to an enabled
+       channel and answers an access that meets a core reset with SLVERR.
+       The partition bench catches both (27 of 30, run r09), but a release
+       counts the design's own bench alone.
+     - open for a release; the other three survivors (the marker valid bit
+       kept while unlocked, an HB2 history bit inverted at its output and
+       the NCO octant without reset) change no output in any reachable state,
+       by inspection
    * - AXI read decode in one ``clk_cfg`` cycle
      - The read address goes from the pins through the register file's
        decode to ``s_axil_rdata`` in the 9.3 ns that the 6.5 ns input budget
