@@ -9,11 +9,13 @@ page covers what the surrounding chip must provide and what it receives.
 State of the hand-off
 =====================
 
-Both levels are routed and streamed to GDS (run r07), and ``make handoff
-VARIANT=r07`` copies the views below into ``build/handoff/``. The block is
-not signed off: the open items, with their figures, are listed in the
-project's pending list, and the top misses setup on its AXI read path by
-0.505 ns at the slow corner.
+Both levels are routed, passed through the ECO stage and streamed to GDS,
+and both sign-off runs pass (run r10). ``make handoff VARIANT=r10`` copies the
+views below, from the ``r10_eco`` databases, into ``build/handoff/``. The
+top's hold slack is thin in shift mode at the fast corner: 3.6 ps from
+``s_axil_wdata[0]`` into the register file, against the 0 ns minimum input
+delay of the shift constraints. The chip's drivers of the AXI inputs should
+not be earlier than that during scan shift.
 
 ===================  ==============================================  =====================
 View                 Contents                                        From

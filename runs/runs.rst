@@ -33,4 +33,6 @@ r08   mcc_top      HB1 19  sign-off    +0.049    0.0        +0.017  0         0 
 r09   mcc_channel  HB1 19  sign-off    +0.366    0.0        +0.051  0         0      460,241 um2, 51.9% routed, PASS
 r09   mcc_top      HB1 19  sign-off    +0.196    0.0        +0.003  0         0      343,319 um2, 4 pins over slew
 r09e  mcc_top      HB1 19  ECO         +0.196    0.0        +0.004  0         0      slack and electrical pass
+r10   mcc_channel  HB1 19  sign-off    +0.366    0.0        +0.051  0         0      460,241 um2, 51.9% routed, PASS
+r10   mcc_top      HB1 19  sign-off    +0.196    0.0        +0.004  0         0      343,326 um2 after ECO, PASS
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================

@@ -35,16 +35,16 @@ mcc_top,bench_latency_excess_carrier3,30
 mcc_top,bench_output_samples_per_cycle,1
 mcc_top,bench_stream_end_ns,268163
 mcc_top,bench_stream_start_ns,201041
-mcc_top,cell_area_um2,343319
+mcc_top,cell_area_um2,343326
 mcc_top,core_area_um2,5.68607e+06
 mcc_top,die_area_um2,5.88416e+06
 mcc_top,excepted_endpoints,2748
 mcc_top,exceptions,12
-mcc_top,hold_slack_ns,0.003401
+mcc_top,hold_slack_ns,0.003625
 mcc_top,max_delays_ns,64.414
 mcc_top,period_ns,8.138
 mcc_top,power_mw,157.484
-mcc_top,setup_slack_ns,0.196446
+mcc_top,setup_slack_ns,0.196455
 mcc_top,synth_cells,15250
 mcc_top,timed_endpoints,11951
-mcc_top,wire_length_um,1.58297e+06
+mcc_top,wire_length_um,1.58299e+06

@@ -11,46 +11,47 @@ proportional-integral loop steers each carrier's delay against the fronthaul
 time reference. The block is one top, `mcc_top`, holding four copies of one
 hardened partition, `mcc_channel`, with 12 SRAM macros in all.
 
-![Routed channel partition, run r07](runs/r07_channel_routed.png)
+![Routed channel partition, runs r09 and r10 (one database)](runs/r09_channel_routed.png)
 
-The design is **not signed off**. Both levels go to GDS from a clean build
-(`make signoff VARIANT=r07`, run r07; the top rebuilt with wider repair
-margins in run r08). The channel's sign-off run is OPEN: every check passes,
-DRC and LVS among them, except one setup endpoint 4 ps short at the slow
-corner and the mutant bar, both listed. The top's run (r08) passes timing in
-every mode and corner, DRC, LVS, routing, IR drop, clocks, the bench,
-coverage and mutants; its gate-level runs from a random start fail, with the
-cause found in the channel's delay line. Every open item is in
-`signoff/pending` with its figure.
+The design is **signed off**: `make signoff VARIANT=r10`, run on a clean clone
+(run r10), rebuilt both levels to GDS, passed each routed level through the
+ECO stage, and gave SIGNOFF PASS for `mcc_channel` and for `mcc_top`, and
+every check of the project's own passed. The list of open items,
+`signoff/pending`, is empty. At a release (`signoff run --release`) the
+channel's mutant bar would count the top-level bench alone, which catches 25
+of the 30 drawn channel mutants, one short; the design review lists it.
 
-RTL freeze: the RTL is frozen at commit 64b31c3 (`rtl/` has not changed
-since). From here an RTL change needs a reason from a report, a review or a
-failing test, written in its commit. The outline is fixed with it: channel
-1,253.28 x 952.56 um, die 2,970.72 x 1,980.72 um (5,884,165 um2), as the
-specification derives in its floorplan section.
+RTL freeze: the RTL was frozen at commit 64b31c3. Since then one change was
+made, with its reason in the commit: the Farrow's clock gates stay open while
+the channel is unlocked (347547c), because the gate-level runs from a random
+start failed. The outline is fixed with the freeze: channel 1,253.28 x 952.56
+um, die 2,970.72 x 1,980.72 um (5,884,165 um2), as the specification derives
+in its floorplan section.
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). r07 is
-`make signoff VARIANT=r07` on commit bad815e; r08 is the top rebuilt on
-commit 9ccc97a with r07's channel.
+Figures name the run that made them (records in `runs/`). r10 is
+`make signoff VARIANT=r10` on a clean clone of commit f15601f, with the ECO
+script of 18e5418 taken in before its first ECO step. Its sign-off runs read
+the variant `r10_eco` of both levels.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Throughput | 1 composite sample per cycle | 1.0 | r07 sign-off, bench `test=workload` |
-| Latency beyond delay and group delay | at most 31 cycles, equal for every carrier | 30, all four carriers | r07 sign-off, bench `test=latency` |
-| Setup, slow corner, 5% OCV | no violation | channel -0.004 ns (1 endpoint, r07); top +0.049 ns (r08); flat -0.004 ns (the channel's endpoint, r07 with r08) | r07, r08 |
-| Hold, slow and fast corners | no violation | channel +0.038 ns (r07); top +0.017 ns (r08); flat func +0.052 ns (r07 with r08) | r07, r08 |
-| Partition utilization | 52% (routed) | 52.3% | r07 (`make check-floorplan-routed`) |
-| Plain channels | at most 40 um | 37.80 um, both | r07 |
-| Skew within a partition / across the block | 0.6 ns / 0.8 ns | 0.203 / 0.415 ns (slow), 0.085 / 0.128 ns (fast) | r08 (`make check-clocks`) |
-| Insertion delay from partition pin / block root | 2.7 ns / 5.1 ns | 1.788 ns (from the top buffer at the pin, an upper bound) / 3.180 ns (slow) | r08 (`make check-clocks`) |
-| Partition clock pins matched | within 150 ps | 26 ps slow, 15 ps fast | r08 (`make check-clocks`) |
-| Scheduled offsets | within 150 ps of plan | worst 93 ps (SRAM `A_CLK`, fast) | r07 (`make check-clocks`) |
-| Hold buffers | under 8% of cell area per level | channel 0.39% (r07), top 0.78% (r08) | `make check-hold-share` |
-| Static IR drop | 3% per rail (2% channel, 1% top) | channel 0.119%, top 0.149% (137.6 mW with four channels) | r07 sign-off |
-| Coverage | 90% lines and branches | 98.6% lines, 97.9% branches | r07 sign-off |
-| Cells | about 84,000 planned | 139,314 synthesized: 31,016 per channel, 15,250 at the top (HB1 19 taps, ABC buffers included) | r04 |
+| Throughput | 1 composite sample per cycle | 1.0 | r10 sign-off, bench `test=workload` |
+| Latency beyond delay and group delay | at most 31 cycles, equal for every carrier | 30, all four carriers | r10 sign-off, bench `test=latency` |
+| Setup, slow corner, 5% OCV | no violation | channel +0.366 ns, top +0.196 ns, flat +0.196 ns (func), +5.078 ns (shift) | r10 |
+| Hold, slow and fast corners | no violation | channel +0.051 ns, top +0.004 ns (shift, fast), flat +0.066 ns (func, fast), +0.018 ns (shift, fast) | r10 |
+| Partition utilization | 52% (routed) | 51.9% (limit band 50 to 54%) | r10 (`make check-floorplan-routed`) |
+| Plain channels | at most 40 um | 37.80 um, both | r10 |
+| Skew within a partition / across the block | 0.6 ns / 0.8 ns | 0.264 / 0.403 ns (slow), 0.110 / 0.142 ns (fast) | r10 (`make check-clocks`) |
+| Insertion delay from partition pin / block root | 2.7 ns / 5.1 ns | 1.797 ns (from the top buffer at the pin, an upper bound) / 3.226 ns (slow) | r10 (`make check-clocks`) |
+| Partition clock pins matched | within 150 ps | 30 ps slow, 14 ps fast | r10 (`make check-clocks`) |
+| Scheduled offsets | within 150 ps of plan | worst 82 ps (SRAM `A_CLK`, fast) | r10 (`make check-clocks`) |
+| Hold buffers | under 8% of cell area per level | channel 0.42%, top 0.81% | r10 (`make check-hold-share`) |
+| Static IR drop | 3% per rail (2% channel, 1% top) | channel 0.093%, top 0.168% (157.5 mW with four channels) | r10 sign-off |
+| Coverage | 90% lines and branches | channel 98.4% / 97.1%, top 98.6% / 97.9% | r10 sign-off |
+| Mutants | 26 of 30, 14 of 20 in control logic | channel 27 / 14 (with the partition bench), top 26 / 15 | r10 sign-off |
+| Cells | about 84,000 planned | 138,870 synthesized: 30,905 per channel, 15,250 at the top (HB1 19 taps, ABC buffers included) | r10 sign-off |
 
 ## The project's own checks
 
