@@ -8,6 +8,7 @@
 module farrow_interpolator (
     input  logic        clk,
     input  logic        clear_n,
+    input  logic        reset_clear_n,
     input  logic        test_enable,
     input  logic        locked,
     input  logic [1:0]  phase,
@@ -50,32 +51,34 @@ module farrow_interpolator (
         return (a & b) | (c & (a ^ b));
     endfunction
 
-    // Clock gates. They stay open while unlocked, so that the filter clear
-    // reaches every register on a clock edge as well. Simulation from a random
-    // start applies an asynchronous clear only when it falls, and this clear
-    // can be low from power-up with no edge.
+    // Clock gates. They are also open while the channel's reset clear is
+    // low, so that the filter clear reaches every register on a clock edge.
+    // Simulation from a random start applies an asynchronous clear only when
+    // it falls, and the filter clear can be low from power-up with no edge.
+    // Outside reset the filter clear holds these registers by level alone.
     logic history_clock;
     logic sample_clock;
     logic output_clock;
     logic partial_clock;
+    logic step_clock;
 
     clock_gate u_history_gate (
         .clk         (clk),
-        .enable      (shift || !locked),
+        .enable      (shift || !reset_clear_n),
         .test_enable (test_enable),
         .gated_clock (history_clock)
     );
 
     clock_gate u_sample_gate (
         .clk         (clk),
-        .enable      (phase == 2'd2 || !locked),
+        .enable      (phase == 2'd2 || !reset_clear_n),
         .test_enable (test_enable),
         .gated_clock (sample_clock)
     );
 
     clock_gate u_output_gate (
         .clk         (clk),
-        .enable      (phase == 2'd3 || !locked),
+        .enable      (phase == 2'd3 || !reset_clear_n),
         .test_enable (test_enable),
         .gated_clock (output_clock)
     );
@@ -85,6 +88,13 @@ module farrow_interpolator (
         .enable      (phase != 2'd3),
         .test_enable (test_enable),
         .gated_clock (partial_clock)
+    );
+
+    clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (locked || !reset_clear_n),
+        .test_enable (test_enable),
+        .gated_clock (step_clock)
     );
 
     // The shadow mu moves on in phase 2, when the period's history is
@@ -107,7 +117,7 @@ module farrow_interpolator (
     // loaded a cycle ahead.
     logic [15:0] factor;
 
-    always_ff @(posedge clk or negedge clear_n) begin
+    always_ff @(posedge step_clock or negedge clear_n) begin
         if (!clear_n) begin
             factor <= '0;
         end else begin
@@ -268,7 +278,7 @@ module farrow_interpolator (
             end
         end
 
-        always_ff @(posedge clk or negedge clear_n) begin
+        always_ff @(posedge step_clock or negedge clear_n) begin
             if (!clear_n) begin
                 sum_reg <= '0;
                 carry_reg <= '0;

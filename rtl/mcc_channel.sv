@@ -124,16 +124,17 @@ module mcc_channel #(
     logic [17:0] farrow_q;
 
     farrow_interpolator u_farrow (
-        .clk         (clk),
-        .clear_n     (filter_clear_n),
-        .test_enable (test_enable),
-        .locked      (locked),
-        .phase       (phase),
-        .shift       (shift),
-        .sample      (read_sample),
-        .mu          (mu),
-        .out_i       (farrow_i),
-        .out_q       (farrow_q)
+        .clk           (clk),
+        .clear_n       (filter_clear_n),
+        .reset_clear_n (clear_n),
+        .test_enable   (test_enable),
+        .locked        (locked),
+        .phase         (phase),
+        .shift         (shift),
+        .sample        (read_sample),
+        .mu            (mu),
+        .out_i         (farrow_i),
+        .out_q         (farrow_q)
     );
 
     // Half-bands
