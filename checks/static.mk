@@ -60,11 +60,22 @@ FLAT_ENV = STATIC_BUILD=$(STATIC_BUILD) \
 STATIC_STA = timeout $(STATIC_TIMEOUT) sta -threads 2 -no_init -no_splash -exit
 STATIC_OPENROAD = timeout $(STATIC_TIMEOUT) openroad -threads 2 -no_init -no_splash -exit
 
-.PHONY: check-static check-flat-timing check-clocks check-floorplan-routed check-hold-share flat-netlists
+# Skew schedule report for chip integration, written by check-clocks from
+# its table and check-hold-share's
+RUN ?= $(VARIANT)
+SKEW_SCHEDULE ?= $(STATIC_BUILD)/skew_schedule.rst
+SKEW_OVERRIDES = STATIC_SCRIPTS CHANNEL_SKEW_LIMIT BLOCK_SKEW_LIMIT CHANNEL_INSERTION_LIMIT BLOCK_INSERTION_LIMIT \
+  CHANNEL_PIN_MATCH_LIMIT SCHEDULE_TOLERANCE HOLD_SHARE_LIMIT CHANNEL_ROUTED_DB TOP_ROUTED_DB \
+  CHANNEL_NETLIST TOP_NETLIST CHANNEL_SPEF_SLOW CHANNEL_SPEF_FAST TOP_SPEF_SLOW TOP_SPEF_FAST
+SKEW_COMMAND = make skew-schedule RUN=$(RUN) CHANNEL_VARIANT=$(CHANNEL_VARIANT) TOP_VARIANT=$(TOP_VARIANT) \
+  FLAT_FROM=$(FLAT_FROM) SIGNOFF_CHANNEL_OUT=$(SIGNOFF_CHANNEL_OUT) SIGNOFF_TOP_OUT=$(SIGNOFF_TOP_OUT) \
+  $(foreach name,$(SKEW_OVERRIDES),$(if $(filter command line environment,$(origin $(name))),$(name)=$($(name))))
+
+.PHONY: check-static check-flat-timing check-clocks check-floorplan-routed check-hold-share flat-netlists skew-schedule
 
 check-static: check-floorplan-routed check-hold-share check-clocks check-flat-timing
 
-check-static check-flat-timing check-clocks check-floorplan-routed check-hold-share flat-netlists: SHELL := /bin/bash
+check-static check-flat-timing check-clocks check-floorplan-routed check-hold-share flat-netlists skew-schedule: SHELL := /bin/bash
 
 # ORFS's 6_final.v lacks the antenna diodes that its SPEF names, so the flat
 # session reads netlists written afresh from the databases.
@@ -86,14 +97,26 @@ check-flat-timing: $(FLAT_NETLISTS)
 	done; \
 	exit $$status
 
-check-clocks: $(FLAT_NETLISTS)
+# The report is written once the session has finished, with failing figures
+# too, so it shows which pins failed. A session that stops writes none.
+check-clocks: $(FLAT_NETLISTS) check-hold-share
 	@mkdir -p $(STATIC_BUILD)
-	@set -o pipefail; \
+	@rm -f $(STATIC_BUILD)/clocks.tsv $(SKEW_SCHEDULE)
+	@set -o pipefail; status=0; \
 	$(FLAT_ENV) FLAT_MODE=func FLAT_SDC=$(STATIC_PROJECT)/constraints/mcc_top.func.sdc \
 	  CHANNEL_SKEW_LIMIT=$(CHANNEL_SKEW_LIMIT) BLOCK_SKEW_LIMIT=$(BLOCK_SKEW_LIMIT) \
 	  CHANNEL_INSERTION_LIMIT=$(CHANNEL_INSERTION_LIMIT) BLOCK_INSERTION_LIMIT=$(BLOCK_INSERTION_LIMIT) \
 	  CHANNEL_PIN_MATCH_LIMIT=$(CHANNEL_PIN_MATCH_LIMIT) SCHEDULE_TOLERANCE=$(SCHEDULE_TOLERANCE) \
-	  $(STATIC_STA) $(STATIC_SCRIPTS)/clocks.tcl 2>&1 | tee $(STATIC_BUILD)/clocks.log
+	  $(STATIC_STA) $(STATIC_SCRIPTS)/clocks.tcl 2>&1 | tee $(STATIC_BUILD)/clocks.log || status=$$?; \
+	if [ $$status -le 1 ]; then \
+	  $(PYTHON) $(STATIC_SCRIPTS)/skew_schedule.py --clocks $(STATIC_BUILD)/clocks.tsv \
+	    --hold $(STATIC_BUILD)/hold_share.tsv --project $(STATIC_PROJECT) --run "$(RUN)" \
+	    --command "$(strip $(SKEW_COMMAND))" \
+	    --output $(SKEW_SCHEDULE) || status=1; \
+	fi; \
+	exit $$status
+
+skew-schedule: check-clocks
 
 check-floorplan-routed:
 	@mkdir -p $(STATIC_BUILD)
@@ -104,6 +127,8 @@ check-floorplan-routed:
 
 check-hold-share:
 	@mkdir -p $(STATIC_BUILD)
+	@rm -f $(STATIC_BUILD)/hold_share.tsv $(SKEW_SCHEDULE)
 	@set -o pipefail; \
-	CHANNEL_ROUTED_DB=$(CHANNEL_ROUTED_DB) TOP_ROUTED_DB=$(TOP_ROUTED_DB) HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) \
+	STATIC_BUILD=$(STATIC_BUILD) CHANNEL_ROUTED_DB=$(CHANNEL_ROUTED_DB) TOP_ROUTED_DB=$(TOP_ROUTED_DB) \
+	  HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) \
 	  $(STATIC_OPENROAD) $(STATIC_SCRIPTS)/hold_share.tcl 2>&1 | tee $(STATIC_BUILD)/hold_share.log

@@ -60,6 +60,55 @@ proc arrivals {corner levels clocks {scheduled 0}} {
   return $values
 }
 
+# Register clock pins by register name, without the cell's '$' suffix
+proc register_pins {patterns} {
+  upvar #0 registers registers
+  set found {}
+  set cells [get_cells -quiet $patterns]
+  if {![llength $cells]} { return $found }
+  foreach pin [get_pins -of_objects $cells] {
+    if {![dict exists $registers $pin]} continue
+    regsub {\$.*$} [get_full_name [$pin instance]] {} name
+    if {[dict exists $found $name]} { error "two registers are named $name" }
+    dict set found $name $pin
+  }
+  return $found
+}
+
+# The flow picks scheduled registers by pattern, so the registers found must
+# be exactly the listed ones. A missing pin is never skipped.
+proc schedule_pins {group names found} {
+  set pins {}
+  set missing {}
+  foreach name $names {
+    if {[dict exists $found $name]} { lappend pins [dict get $found $name] } else { lappend missing $name }
+  }
+  if {[llength $missing]} { error "$group: no register clock pin for [join $missing {, }]" }
+  set extra [lmap name [dict keys $found] { expr {$name in $names ? [continue] : $name} }]
+  if {[llength $extra]} { error "$group: [join $extra {, }] match the flow's patterns but are not in the schedule" }
+  return $pins
+}
+
+proc bit_names {prefix width} {
+  set names {}
+  for {set bit 0} {$bit < $width} {incr bit} { lappend names "$prefix\[$bit\]" }
+  return $names
+}
+
+# Rows of clocks.tsv, which the skew schedule report is written from
+proc table_row {args} {
+  puts $::table [join $args \t]
+}
+
+proc table_figure {ok label value limit row} {
+  figure $ok $label $value $limit
+  table_row {*}$row [expr {$ok ? "PASS" : "FAIL"}]
+}
+
+proc nanoseconds {seconds} {
+  return [format %.3f [expr {$seconds * 1e9}]]
+}
+
 run_check "clocks" {
   source [file join [file dirname [info script]] flat_load.tcl]
   set corners {slow fast}
@@ -71,6 +120,22 @@ run_check "clocks" {
   set offset_tolerance [input_number SCHEDULE_TOLERANCE]
   set sram_cell RM_IHPSG13_1P_512x32_c2_bm_bist
   puts "arrivals are midway between early and late, in ns"
+
+  # Table of the session's inputs and figures, renamed into place only once
+  # complete
+  set table_path [file join $flat_work clocks.tsv]
+  file delete $table_path
+  set table [open $table_path.part w]
+  table_row mode $flat_mode
+  table_row constraints $flat_sdc
+  table_row netlist mcc_top $top_netlist
+  table_row netlist mcc_channel $channel_netlist
+  dict for {corner files} $corner_files {
+    lassign $files libs top_spef channel_spef
+    table_row parasitics mcc_top $corner $top_spef
+    table_row parasitics mcc_channel $corner $channel_spef
+    foreach lib $libs { table_row liberty $corner $lib }
+  }
 
   # Register arrivals
   set registers {}
@@ -92,27 +157,37 @@ run_check "clocks" {
   foreach level [list top {*}$channels] {
     if {![dict exists $by_level "$level clk_core"]} { error "no clk_core register in $level" }
     puts "$level: [llength [dict get $by_level "$level clk_core"]] clk_core registers"
+    table_row registers $level clk_core [llength [dict get $by_level "$level clk_core"]]
   }
   if {![dict exists $by_level "top clk_cfg"]} { error "no clk_cfg register" }
   puts "top: [llength [dict get $by_level "top clk_cfg"]] clk_cfg registers"
+  table_row registers top clk_cfg [llength [dict get $by_level "top clk_cfg"]]
 
-  # Scheduled pins
+  # Scheduled pins: the flow's patterns, held against the registers of the RTL
+  set loop_names [list {*}[bit_names u_delay_line/delay 10] {*}[bit_names u_delay_line/mu 16] u_delay_line/skip_read]
+  set sram_names {u_delay_line/u_ram_high/u_macro/A_CLK u_delay_line/u_ram_low/u_macro/A_CLK u_nco/u_table/u_macro/A_CLK}
   set scheduled {}
   foreach channel $channels {
-    set cells [get_cells [list $channel/u_delay_line/delay* $channel/u_delay_line/mu* $channel/u_delay_line/skip_read*]]
-    set pins [lmap pin [get_pins -of_objects $cells] { expr {[dict exists $registers $pin] ? $pin : [continue]} }]
+    set found [register_pins [list $channel/u_delay_line/delay* $channel/u_delay_line/mu* $channel/u_delay_line/skip_read*]]
+    set pins [schedule_pins "$channel loop inputs" [lmap name $loop_names { string cat $channel/ $name }] $found]
     dict set scheduled "$channel loop inputs" [dict create offset {slow 0.40 fast 0.20} level $channel pins $pins]
-    set pins [get_pins [list $channel/u_delay_line/u_ram_high/u_macro/A_CLK $channel/u_delay_line/u_ram_low/u_macro/A_CLK \
-                             $channel/u_nco/u_table/u_macro/A_CLK]]
+    set pins {}
+    foreach name $sram_names {
+      set pin [get_pins -quiet $channel/$name]
+      if {![llength $pin]} { error "$channel SRAM A_CLK: no pin $channel/$name" }
+      lappend pins $pin
+    }
     dict set scheduled "$channel SRAM A_CLK" [dict create offset {slow -0.80 fast -0.42} level $channel pins $pins]
   }
-  set pins [lmap pin [get_pins -of_objects [get_cells u_estimator/g_carrier*capture_*]] {
-    expr {[dict exists $registers $pin] ? $pin : [continue]}
-  }]
+  set capture_names {}
+  for {set carrier 0} {$carrier < 4} {incr carrier} {
+    set prefix "u_estimator/g_carrier\[$carrier\]"
+    lappend capture_names $prefix.capture_frame {*}[bit_names $prefix.capture_mu 16]
+  }
+  set pins [schedule_pins "top estimator capture" $capture_names [register_pins u_estimator/g_carrier*capture_*]]
   dict set scheduled "top estimator capture" [dict create offset {slow 0.40 fast 0.20} level top pins $pins]
   set scheduled_registers {}
   dict for {group entry} $scheduled {
-    if {![llength [dict get $entry pins]]} { error "no pin found for $group" }
     foreach pin [dict get $entry pins] { dict set scheduled_registers $pin 1 }
   }
 
@@ -124,15 +199,17 @@ run_check "clocks" {
     foreach channel $channels {
       set values [arrivals $corner $channel clk_core]
       set skew [spread $values]
-      figure [expr {$skew <= $channel_skew_limit * 1e-9}] "$corner skew in $channel, [llength $values] registers" \
-        [ns $skew] [format "%.3f ns" $channel_skew_limit]
+      table_figure [expr {$skew <= $channel_skew_limit * 1e-9}] "$corner skew in $channel, [llength $values] registers" \
+        [ns $skew] [format "%.3f ns" $channel_skew_limit] \
+        [list skew $channel $corner [llength $values] [nanoseconds $skew] [format %.3f $channel_skew_limit]]
     }
 
     # Skew across the block
     set values [arrivals $corner $levels $clocks]
     set skew [spread $values]
-    figure [expr {$skew <= $block_skew_limit * 1e-9}] "$corner skew across the block, [llength $values] registers" \
-      [ns $skew] [format "%.3f ns" $block_skew_limit]
+    table_figure [expr {$skew <= $block_skew_limit * 1e-9}] "$corner skew across the block, [llength $values] registers" \
+      [ns $skew] [format "%.3f ns" $block_skew_limit] \
+      [list skew block $corner [llength $values] [nanoseconds $skew] [format %.3f $block_skew_limit]]
 
     # Insertion from each channel's pin, counted from the top cell that
     # drives it, so the wire up to the pin counts to the channel
@@ -143,57 +220,72 @@ run_check "clocks" {
       set entry {}
       foreach pin $entries { lappend entry [corner_arrival $pin clk_core $corner] }
       lappend entry_arrivals [mean $entry]
+      table_row channel_pin $channel $corner [get_full_name $driver] [nanoseconds $start] [nanoseconds [mean $entry]]
       set latest [tcl::mathfunc::max {*}[arrivals $corner $channel clk_core 1]]
       set insertion [expr {$latest - $start}]
-      figure [expr {$insertion <= $channel_insertion_limit * 1e-9}] \
+      table_figure [expr {$insertion <= $channel_insertion_limit * 1e-9}] \
         "$corner insertion in $channel from [get_full_name $driver]" \
         [format "%s (driver output at %s, first cells inside at %s)" [ns $insertion] [ns $start] [ns [mean $entry]]] \
-        [format "%.3f ns" $channel_insertion_limit]
+        [format "%.3f ns" $channel_insertion_limit] \
+        [list insertion $channel $corner [get_full_name $driver] [nanoseconds $insertion] [format %.3f $channel_insertion_limit]]
     }
 
     # Insertion from the block's clock ports
     foreach clock {clk_core clk_cfg} {
       set latest [tcl::mathfunc::max {*}[arrivals $corner $levels $clock 1]]
-      figure [expr {$latest <= $block_insertion_limit * 1e-9}] "$corner insertion from port $clock" \
-        [ns $latest] [format "%.3f ns" $block_insertion_limit]
+      table_figure [expr {$latest <= $block_insertion_limit * 1e-9}] "$corner insertion from port $clock" \
+        [ns $latest] [format "%.3f ns" $block_insertion_limit] \
+        [list insertion block $corner "port $clock" [nanoseconds $latest] [format %.3f $block_insertion_limit]]
     }
 
     # Channel clock pins matched, at the first cells inside each channel,
     # which sit behind the same wire in every copy
     set mismatch [spread $entry_arrivals]
-    figure [expr {$mismatch <= $pin_match_limit * 1e-9}] "$corner channel clock pins at their first cells, max - min" \
+    table_figure [expr {$mismatch <= $pin_match_limit * 1e-9}] "$corner channel clock pins at their first cells, max - min" \
       [format "%s (%s)" [ns $mismatch] [join [lmap value $entry_arrivals { format %.3f [expr {$value * 1e9}] }] ", "]] \
-      [format "%.3f ns" $pin_match_limit]
+      [format "%.3f ns" $pin_match_limit] \
+      [list pin_spread $corner [nanoseconds $mismatch] [format %.3f $pin_match_limit]]
 
     # clk_cfg against clk_core
-    set difference [expr {[mean [arrivals $corner $levels clk_cfg]] -
-                          [mean [arrivals $corner $levels clk_core]]}]
-    figure [expr {abs($difference) <= $block_skew_limit * 1e-9}] "$corner mean clk_cfg - mean clk_core" \
-      [ns $difference] [format "+-%.3f ns" $block_skew_limit]
+    set cfg_mean [mean [arrivals $corner $levels clk_cfg]]
+    set core_mean [mean [arrivals $corner $levels clk_core]]
+    set difference [expr {$cfg_mean - $core_mean}]
+    table_figure [expr {abs($difference) <= $block_skew_limit * 1e-9}] "$corner mean clk_cfg - mean clk_core" \
+      [ns $difference] [format "+-%.3f ns" $block_skew_limit] \
+      [list clock_means $corner [nanoseconds $cfg_mean] [nanoseconds $core_mean] [nanoseconds $difference] [format %.3f $block_skew_limit]]
   }
 
   # Skew schedule, each pin against the mean of its level's other registers
+  set references {}
+  foreach level $levels {
+    foreach corner $corners {
+      set values [arrivals $corner $level clk_core]
+      dict set references $level $corner [mean $values]
+      table_row reference $level $corner [llength $values] [nanoseconds [mean $values]]
+    }
+  }
   set deviations {}
   dict for {group entry} $scheduled {
     set level [dict get $entry level]
-    foreach corner $corners {
-      set reference [mean [arrivals $corner $level clk_core]]
-      dict set entry reference $corner $reference
-    }
     foreach pin [dict get $entry pins] {
       set line [format "  %-70s" [get_full_name $pin]]
+      set row [list offset $group $level [get_full_name $pin]]
       foreach corner $corners {
         if {[dict exists $registers $pin]} {
           set arrival [dict get $registers $pin $corner]
         } else {
           set arrival [corner_arrival $pin clk_core $corner]
         }
-        set offset [expr {($arrival - [dict get $entry reference $corner]) * 1e9}]
+        set offset [expr {($arrival - [dict get $references $level $corner]) * 1e9}]
         set planned [dict get $entry offset $corner]
-        dict lappend deviations "$group $corner" [expr {$offset - $planned}]
+        set deviation [expr {$offset - $planned}]
+        dict lappend deviations "$group $corner" $deviation
         append line [format "  %s %+.3f (plan %+.2f)" $corner $offset $planned]
+        lappend row [format %+.2f $planned] [format %+.3f $offset] [format %+.3f $deviation] \
+          [expr {abs($deviation) <= $offset_tolerance ? "PASS" : "FAIL"}]
       }
       puts $line
+      table_row {*}$row
     }
   }
   dict for {group entry} $scheduled {
@@ -201,9 +293,14 @@ run_check "clocks" {
       set values [dict get $deviations "$group $corner"]
       set worst 0.0
       foreach value $values { if {abs($value) > abs($worst)} { set worst $value } }
-      figure [expr {abs($worst) <= $offset_tolerance}] \
+      table_figure [expr {abs($worst) <= $offset_tolerance}] \
         "$corner offsets of $group, [llength $values] pins, worst against plan" \
-        [format "%+.3f ns" $worst] [format "+-%.3f ns" $offset_tolerance]
+        [format "%+.3f ns" $worst] [format "+-%.3f ns" $offset_tolerance] \
+        [list worst $group $corner [llength $values] [format %+.3f $worst] [format %.3f $offset_tolerance]]
     }
   }
+
+  table_row end $::failures
+  close $table
+  file rename -force $table_path.part $table_path
 }
