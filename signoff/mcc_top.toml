@@ -73,3 +73,46 @@ reason = "the register file answers OKAY or SLVERR only, so bit 0 of both respon
 what = "unread_input"
 names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
 reason = "registers are 32-bit words on word addresses; the byte offset bits are ignored"
+
+# Supply feed: the chip's TopMetal2 grid meets each strap only at the west and
+# east edges, because the block obstructs TopMetal2 over its outline. The
+# drop is taken from those 2 um strap ends, not from the whole strap.
+[power]
+sources.VDD = [
+  ["TopMetal2", 1.00, 85.66], ["TopMetal2", 2969.72, 85.66], ["TopMetal2", 1.00, 161.26],
+  ["TopMetal2", 2969.72, 161.26], ["TopMetal2", 1.00, 236.86], ["TopMetal2", 2969.72, 236.86],
+  ["TopMetal2", 1.00, 312.46], ["TopMetal2", 2969.72, 312.46], ["TopMetal2", 1.00, 388.06],
+  ["TopMetal2", 2969.72, 388.06], ["TopMetal2", 1.00, 463.66], ["TopMetal2", 2969.72, 463.66],
+  ["TopMetal2", 1.00, 539.26], ["TopMetal2", 2969.72, 539.26], ["TopMetal2", 1.00, 614.86],
+  ["TopMetal2", 2969.72, 614.86], ["TopMetal2", 1.00, 690.46], ["TopMetal2", 2969.72, 690.46],
+  ["TopMetal2", 1.00, 766.06], ["TopMetal2", 2969.72, 766.06], ["TopMetal2", 1.00, 841.66],
+  ["TopMetal2", 2969.72, 841.66], ["TopMetal2", 1.00, 917.26], ["TopMetal2", 2969.72, 917.26],
+  ["TopMetal2", 1.00, 992.86], ["TopMetal2", 2969.72, 992.86], ["TopMetal2", 1.00, 1068.46],
+  ["TopMetal2", 2969.72, 1068.46], ["TopMetal2", 1.00, 1144.06], ["TopMetal2", 2969.72, 1144.06],
+  ["TopMetal2", 1.00, 1219.66], ["TopMetal2", 2969.72, 1219.66], ["TopMetal2", 1.00, 1295.26],
+  ["TopMetal2", 2969.72, 1295.26], ["TopMetal2", 1.00, 1370.86], ["TopMetal2", 2969.72, 1370.86],
+  ["TopMetal2", 1.00, 1446.46], ["TopMetal2", 2969.72, 1446.46], ["TopMetal2", 1.00, 1522.06],
+  ["TopMetal2", 2969.72, 1522.06], ["TopMetal2", 1.00, 1597.66], ["TopMetal2", 2969.72, 1597.66],
+  ["TopMetal2", 1.00, 1673.26], ["TopMetal2", 2969.72, 1673.26], ["TopMetal2", 1.00, 1748.86],
+  ["TopMetal2", 2969.72, 1748.86], ["TopMetal2", 1.00, 1824.46], ["TopMetal2", 2969.72, 1824.46],
+  ["TopMetal2", 1.00, 1900.06], ["TopMetal2", 2969.72, 1900.06],
+]
+sources.VSS = [
+  ["TopMetal2", 1.00, 75.66], ["TopMetal2", 2969.72, 75.66], ["TopMetal2", 1.00, 151.26],
+  ["TopMetal2", 2969.72, 151.26], ["TopMetal2", 1.00, 226.86], ["TopMetal2", 2969.72, 226.86],
+  ["TopMetal2", 1.00, 302.46], ["TopMetal2", 2969.72, 302.46], ["TopMetal2", 1.00, 378.06],
+  ["TopMetal2", 2969.72, 378.06], ["TopMetal2", 1.00, 453.66], ["TopMetal2", 2969.72, 453.66],
+  ["TopMetal2", 1.00, 529.26], ["TopMetal2", 2969.72, 529.26], ["TopMetal2", 1.00, 604.86],
+  ["TopMetal2", 2969.72, 604.86], ["TopMetal2", 1.00, 680.46], ["TopMetal2", 2969.72, 680.46],
+  ["TopMetal2", 1.00, 756.06], ["TopMetal2", 2969.72, 756.06], ["TopMetal2", 1.00, 831.66],
+  ["TopMetal2", 2969.72, 831.66], ["TopMetal2", 1.00, 907.26], ["TopMetal2", 2969.72, 907.26],
+  ["TopMetal2", 1.00, 982.86], ["TopMetal2", 2969.72, 982.86], ["TopMetal2", 1.00, 1058.46],
+  ["TopMetal2", 2969.72, 1058.46], ["TopMetal2", 1.00, 1134.06], ["TopMetal2", 2969.72, 1134.06],
+  ["TopMetal2", 1.00, 1209.66], ["TopMetal2", 2969.72, 1209.66], ["TopMetal2", 1.00, 1285.26],
+  ["TopMetal2", 2969.72, 1285.26], ["TopMetal2", 1.00, 1360.86], ["TopMetal2", 2969.72, 1360.86],
+  ["TopMetal2", 1.00, 1436.46], ["TopMetal2", 2969.72, 1436.46], ["TopMetal2", 1.00, 1512.06],
+  ["TopMetal2", 2969.72, 1512.06], ["TopMetal2", 1.00, 1587.66], ["TopMetal2", 2969.72, 1587.66],
+  ["TopMetal2", 1.00, 1663.26], ["TopMetal2", 2969.72, 1663.26], ["TopMetal2", 1.00, 1738.86],
+  ["TopMetal2", 2969.72, 1738.86], ["TopMetal2", 1.00, 1814.46], ["TopMetal2", 2969.72, 1814.46],
+  ["TopMetal2", 1.00, 1890.06], ["TopMetal2", 2969.72, 1890.06],
+]
