@@ -34,6 +34,8 @@ export ADDITIONAL_GDS = $(CHANNEL_RESULTS)/6_final.gds
 export ADDITIONAL_LIBS = $(CHANNEL_RESULTS)/mcc_channel_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(CHANNEL_RESULTS)/mcc_channel_slow.lib
 export ADDITIONAL_FAST_LIBS = $(CHANNEL_RESULTS)/mcc_channel_fast.lib
+# The typical view is read only by the top's own typical abstract
+export ADDITIONAL_TYP_LIBS = $(CHANNEL_RESULTS)/mcc_channel_typ.lib
 
 # Corners
 export CORNERS = slow fast
