@@ -29,11 +29,11 @@ channel-place:
 channel-final:
 	$(ORFS_CHANNEL) FLOW_VARIANT=$(CHANNEL_VARIANT) finish
 
-# ECO on a routed level, as the variant VARIANT_eco: slew, capacitance and
-# timing repaired against sign-off's parasitics, incremental routing, fill,
-# then the flow's own final report and GDS. The netlist from synthesis goes
-# with it for sign-off. Arguments: level, ORFS command, variant, sign-off
-# options.
+# ECO on a routed level, as the variant VARIANT_eco: hold in the shift mode
+# first, then slew, capacitance and timing repaired against sign-off's
+# parasitics, incremental routing, fill, then the flow's own final report and
+# GDS. The netlist from synthesis goes with it for sign-off. Arguments: level,
+# ORFS command, variant, sign-off options.
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.03
 ECO_SLEW_MARGIN ?= 10
@@ -47,7 +47,12 @@ define level_eco
 	cd $(FLOW_BUILD)/$(1)/results/ihp-sg13g2/$(1) && cp $(3)/6_final.odb $(3)_eco/6_eco_in.odb && \
 	  cp $(3)/6_final.sdc $(3)_eco/6_eco_in.sdc && cp $(3)/1_2_yosys.v $(3)/clock_period.txt $(3)_eco/
 	$(2) FLOW_VARIANT=$(3)_eco run \
-	  RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco \
+	  RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_shift \
+	  ECO_STEP=shift ECO_SHIFT_SDC=$(FLOW_PROJECT)/constraints/$(1).shift.sdc \
+	  ECO_PARASITICS=$(FLOW_PROJECT)/build/signoff/$(1)_$(3)_parasitics/parasitics \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(2) FLOW_VARIANT=$(3)_eco run \
+	  RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco ECO_STEP=func \
 	  ECO_PARASITICS=$(FLOW_PROJECT)/build/signoff/$(1)_$(3)_parasitics/parasitics \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	  ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN)
