@@ -136,3 +136,9 @@ picture:
 	PICTURE_DEF=$(PICTURE_FILE).def PICTURE_FILE=$(PICTURE_FILE) PICTURE_LEFS="$(PICTURE_LEFS)" \
 	  PICTURE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp klayout -zz -r $(FLOW_PROJECT)/flow/scripts/layout_picture.py
 	rm -f $(PICTURE_FILE).def
+
+# Picture of the whole block from the top's GDS: PICTURE_FILE=...png
+.PHONY: block-picture
+block-picture:
+	PICTURE_GDS=$(TOP_RESULTS)/6_final.gds PICTURE_CHANNEL_GDS=$(CHANNEL_RESULTS)/6_final.gds \
+	  PICTURE_FILE=$(PICTURE_FILE) klayout -zz -r $(FLOW_PROJECT)/flow/scripts/block_picture.py
