@@ -6,8 +6,8 @@ SIGNOFF ?= signoff
 .PHONY: help cases model-test bench ci signoff handoff
 
 help:
-	@echo "targets: cases model-test bench ci channel-place channel-final top-place top-final check-floorplan signoff handoff"
-	@echo "own checks: check-scan check-xprop check-static (check-flat-timing check-clocks check-floorplan-routed check-hold-share)"
+	@echo "targets: cases model-test bench ci channel-place channel-final top-place top-final check-floorplan signoff handoff check-handoff block-picture"
+	@echo "own checks: check-scan check-xprop check-static (check-flat-timing check-clocks check-floorplan-routed check-hold-share), skew-schedule"
 
 include flow/flow.mk
 include checks/sim.mk
