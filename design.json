@@ -67,10 +67,10 @@
       "+test=latency",
       "+test=core_reset",
       "+test=cfg_reset",
-      "+test=marker",
+      "+test=marker +then=boundary_target",
       "+test=loop",
-      "+test=reference",
-      "+test=delay_sweep",
+      "+test=reference +then=boundary_pulse",
+      "+test=delay_sweep +then=mu_ramp",
       "+test=rotation",
       "+test=clip",
       "+test=axi",

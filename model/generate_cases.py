@@ -13,6 +13,8 @@ from pathlib import Path
 
 from mcc_model import (
     HB1_COEFFICIENTS,
+    INGRESS_LATENCY,
+    SETTING_LAG,
     pack_iq,
     run_top,
     split_delay,
@@ -43,10 +45,14 @@ def write_hex(path, digits, values):
             handle.write(f"{value:0{digits}x}\n")
 
 
+def delay_address(k):
+    return 0x0100 + 32 * k
+
+
 def config_writes(settings):
     writes = []
     for k, setting in enumerate(settings):
-        writes.append((0x0100 + 32 * k, setting["delay_setting"]))
+        writes.append((delay_address(k), setting["delay_setting"]))
         writes.append((0x0104 + 32 * k, setting["nco_freq"]))
     writes.append((CONTROL, CONTROL_ENABLE_ALL))
     return [(address << 32) | data for address, data in writes]
@@ -61,6 +67,15 @@ def port_stream(carriers, frames):
     return stream
 
 
+def timed_words(writes):
+    # The register file takes a write every second clk_cfg cycle at most,
+    # on the clk_cfg edges that end even cycles of the stream
+    for (cycle, _, _), (later, _, _) in zip(writes, writes[1:]):
+        assert later - cycle >= 4, f"writes in cycles {cycle} and {later} are too close"
+    assert all(cycle % 2 == 0 for cycle, _, _ in writes), "a write off the clk_cfg edges"
+    return [(cycle << 48) | (address << 32) | data for cycle, address, data in writes]
+
+
 def port_words(stream):
     return [(valid << 35) | (frame << 34) | (tag << 32) | data for valid, frame, tag, data in stream]
 
@@ -70,7 +85,8 @@ def last_contribution(settings, samples_per_carrier, hb1_taps, latency):
     half = (hb1_taps + 1) // 4
     last = 0
     for k, setting in enumerate(settings):
-        delay, _ = split_delay(setting["delay_setting"])
+        values = [setting["delay_setting"]] + [value for _, value in setting.get("delay_writes", ())]
+        delay = max(split_delay(value)[0] for value in values)
         farrow_last = samples_per_carrier - 1 + delay + 3
         hb1_last = 2 * (farrow_last + 2 * half - 1)
         hb2_last = 2 * (hb1_last + 5)
@@ -102,6 +118,10 @@ def write_case(directory, name, settings, carriers, frames, hb1_taps, latency):
     write_hex(directory / f"{name}_config.hex", 12, config_writes(settings))
     write_hex(directory / f"{name}_in.hex", 9, port_words(stream))
     write_hex(directory / f"{name}_out.hex", 8, words[:cycle_count])
+    timed = sorted((cycle, delay_address(k), value) for k, setting in enumerate(settings)
+                   for cycle, value in setting.get("delay_writes", ()))
+    if timed:
+        write_hex(directory / f"{name}_writes.hex", 16, timed_words(timed))
 
     peak = max(max(abs(i), abs(q)) for i, q in map(unpack_iq, words))
     print(f"{name}: {len(stream)} input cycles, {cycle_count} output cycles, "
@@ -150,6 +170,60 @@ def clip(directory, hb1_taps, latency):
     write_hex(directory / "clip_count.hex", 8, [clip_count])
 
 
+def ramp_write_cycle(k, period):
+    # Carrier k locks in cycle k, so only the odd carriers have their phase-2
+    # writes seven cycles after a clk_cfg edge
+    return k + INGRESS_LATENCY + 2 + 4 * period - SETTING_LAG
+
+
+def ramp_writes(k, first_period, values):
+    """One DELAY write a period, so that period first_period + i of carrier k takes values[i]."""
+    return [(ramp_write_cycle(k, first_period + i), value) for i, value in enumerate(values)]
+
+
+def ramp(start, step, count):
+    return [start + step * (i + 1) for i in range(count)]
+
+
+def mu_ramp(directory, hb1_taps, latency):
+    samples_per_carrier = 480
+    delays = ((7, 0.25), (4, 0.0), (12, 0.625), (14, 0.75))
+    offsets = (5e6, -15e6, 25e6, -35e6)
+    tone_count = 3
+    amplitude = 32767 * 10 ** (-12 / 20) / math.sqrt(4 * tone_count)
+
+    generator = random.Random(20251)
+    settings, carriers = [], []
+    for k in range(4):
+        settings.append({"delay_setting": delay_register(*delays[k]),
+                         "nco_freq": frequency_word(offsets[k]), "enable": True, "mute": False})
+        carriers.append(tones(generator, samples_per_carrier, amplitude, tone_count, 8e6))
+
+    # Carrier 1: up 0.37 and down 0.29 samples a period, then a new mu every
+    # period at one integer delay (reached by a climb), then a random walk of
+    # the integer with a random mu
+    values = ramp(0x40000, 0x5E35, 60)
+    values += ramp(values[-1], -0x4B1D, 80)
+    values += [0x90000 | generator.randrange(0x10000) for _ in range(40)]
+    integer = 9
+    for _ in range(60):
+        integer += generator.choice((-1, 0, 1))
+        values.append((integer << 16) | generator.randrange(0x10000))
+    settings[1]["delay_writes"] = ramp_writes(1, 40, values)
+
+    # Carrier 3 after it, up and down across five integers
+    last_write = settings[1]["delay_writes"][-1][0]
+    first_period = next(n for n in range(samples_per_carrier)
+                        if ramp_write_cycle(3, n) >= last_write + 4)
+    values = ramp(0xEC000, 0x1A2B, 50)
+    values += ramp(values[-1], -0x2F1D, 40)
+    settings[3]["delay_writes"] = ramp_writes(3, first_period, values)
+
+    frames = [set() for _ in range(4)]
+    _, clip_count = write_case(directory, "mu_ramp", settings, carriers, frames, hb1_taps, latency)
+    assert clip_count == 0, "the ramp case must not clip"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--latency", type=int, default=30, help="top latency L in cycles")
@@ -162,6 +236,7 @@ def main():
     write_hex(args.output / "nco_table.hex", 8, standard_table())
     workload(args.output, args.hb1_taps, args.latency)
     clip(args.output, args.hb1_taps, args.latency)
+    mu_ramp(args.output, args.hb1_taps, args.latency)
 
 
 if __name__ == "__main__":

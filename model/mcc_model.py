@@ -6,6 +6,15 @@ from dataclasses import dataclass
 DELAY_LINE_DEPTH = 1024
 TOP_LATENCY = 30
 
+# A channel's phase 0 is the cycle in which its lock sample is on in_strobe,
+# two cycles after the port. A DELAY write accepted in cycle w is in the
+# register from cycle w + 1, and the loop filter's pick, subtract and clamp
+# bring it to the channel within six more cycles, so the phase-2 write in
+# cycle w + 7 takes it. A write one period later cannot get through the three
+# stages by then, so one write a period lands in one period exactly.
+INGRESS_LATENCY = 2
+SETTING_LAG = 7
+
 HB1_COEFFICIENTS = {
     19: (80706, -20357, 6695, -1646, 138),
     23: (81381, -22184, 8716, -3093, 787, -71),
@@ -273,12 +282,32 @@ def carrier_periods(stream, tag, lock_cycle, period_count):
     return periods
 
 
+def setting_period(write_cycle, lock_cycle):
+    """Period whose phase-2 write takes a DELAY write accepted in write_cycle."""
+    offset = write_cycle + SETTING_LAG - (lock_cycle + INGRESS_LATENCY + 2)
+    if offset < 0 or offset % 4:
+        raise ValueError(f"DELAY write in cycle {write_cycle} does not land on a phase-2 write "
+                         f"of the channel locked in cycle {lock_cycle}")
+    return offset // 4
+
+
+def delay_schedule(setting, lock_cycle, period_count):
+    """Delay setting seen by each period, from DELAY and its timed writes."""
+    schedule = [setting["delay_setting"]] * period_count
+    for write_cycle, value in sorted(setting.get("delay_writes", ())):
+        first = setting_period(write_cycle, lock_cycle)
+        schedule[first:] = [value] * max(0, period_count - first)
+    return schedule
+
+
 def run_top(stream, channels, table, cycle_count, hb1_taps=19, latency=TOP_LATENCY):
     """Composite out_data per cycle for a port stream.
 
     stream holds (valid, frame, tag, data) per cycle from the stream start.
     channels holds per carrier a dict with delay_setting, nco_freq, enable
-    and mute. Settings are constant over the run.
+    and mute. Only the delay can change over the run, through the optional
+    delay_writes, a list of (cycle, DELAY value) with the cycle in which
+    each write is accepted.
     """
     contributions = [[(0, 0)] * cycle_count for _ in channels]
     markers = [[] for _ in channels]
@@ -293,9 +322,10 @@ def run_top(stream, channels, table, cycle_count, hb1_taps=19, latency=TOP_LATEN
         first_output = lock_cycle + latency
         period_count = max(0, (cycle_count - first_output + 3) // 4)
         channel = Channel(table, hb1_taps)
+        schedule = delay_schedule(setting, lock_cycle, period_count)
         j = 0
-        for sample, frame in carrier_periods(stream, k, lock_cycle, period_count):
-            for output in channel.period(sample, frame, setting["delay_setting"], setting["nco_freq"]):
+        for n, (sample, frame) in enumerate(carrier_periods(stream, k, lock_cycle, period_count)):
+            for output in channel.period(sample, frame, schedule[n], setting["nco_freq"]):
                 cycle = first_output + j
                 if cycle < cycle_count and not setting["mute"]:
                     contributions[k][cycle] = (output.i, output.q)
