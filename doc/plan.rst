@@ -421,15 +421,21 @@ marker with ``|d| > LOCK_WINDOW`` raises ``MARKER_OUTSIDE`` and updates
 nothing.
 
 Missing and repeated markers are counted over an interval of one frame
-centred on the carrier's target: its boundary is the count
-``(T + floor(N/2)) mod N``. A second marker in one interval raises
+centred on the carrier's target. The interval of a frame ends once, when the
+count from that frame's start reaches ``E = T + floor(N/2)``. When ``E`` is
+``N`` or more, the end lies in the next frame, at count ``E - N``. A pulse
+taken in the first half of a frame only repeats counts, so an interval that
+has ended does not end again. A pulse taken in the second half starts the
+next frame, and an interval that was still due in the old frame ends with it.
+A second marker in one interval raises
 ``MARKER_REPEATED`` and updates nothing. An interval that ends with no marker
 raises ``MARKER_MISSING``, but only if the whole interval passed in LOCKED,
 and also for a carrier that is disabled. ``MARKER_REPEATED`` and
 ``MARKER_OUTSIDE`` are raised, and errors accepted, only in LOCKED, but every
 marker counts as seen for its interval. A healthy carrier whose target is
 near the wrap of the reference count thus never sees a false flag. The
-boundaries follow ``TARGET`` within five cycles of a write.
+end of the open interval follows ``TARGET`` within five cycles of a write,
+and an end that the write puts behind the count is taken at once.
 
 Loop filter
 -----------

@@ -149,16 +149,15 @@ module timing_estimator (
         lower_bound <= -{2'b00, frame_length[23:1]};
     end
 
-    // Interval boundaries (TARGET + floor(N/2)) mod N, one carrier per cycle
+    // Interval ends TARGET + floor(N/2), counted from the start of the frame
+    // and so up to one and a half frames, one carrier per cycle
     logic [1:0]         boundary_turn;
     logic [1:0]         boundary_carrier;
     logic signed [24:0] boundary_target;
     logic signed [24:0] boundary_sum;
-    logic signed [24:0] boundary_wrapped;
-    logic [3:0][23:0]   boundary;
+    logic [3:0][24:0]   boundary;
 
     assign boundary_sum = boundary_target + half_length;
-    assign boundary_wrapped = boundary_target - upper_bound;
 
     always_ff @(posedge clk) begin
         if (!clear_n) begin
@@ -171,12 +170,14 @@ module timing_estimator (
         boundary_carrier <= boundary_turn;
         boundary_target <= $signed({1'b0, target[boundary_turn]});
 
-        if (boundary_wrapped[24]) begin
-            boundary[boundary_carrier] <= boundary_sum[23:0];
-        end else begin
-            boundary[boundary_carrier] <= boundary_wrapped[23:0];
-        end
+        boundary[boundary_carrier] <= boundary_sum;
     end
+
+    // A restart in the second half of the frame starts the next frame. One in
+    // the first half is a pulse that came late and only repeats counts.
+    logic new_frame;
+
+    assign new_frame = restart & ({1'b0, count} >= half_length);
 
     // Per carrier: capture, interval check and the noted marker
     logic [3:0]       marker_pending;
@@ -195,14 +196,34 @@ module timing_estimator (
             capture_mu <= channel_mu[k];
         end
 
-        // The boundary count opens a new interval, so a marker on it counts there
-        logic seen;
-        logic whole_locked;
-        logic at_boundary;
-        logic repeated;
-        logic accepted;
+        // Each frame's interval ends once, when the count reaches its end, and
+        // a marker on that count opens the next interval. pending tells whose
+        // end is still to come: 1 the previous frame's, which then lies in
+        // this one, 0 this frame's, and -1 none before the next frame. A new
+        // frame also ends an interval that was due in the old one, when an
+        // early pulse cut the old frame short.
+        logic              seen;
+        logic              whole_locked;
+        logic              at_boundary;
+        logic              repeated;
+        logic              accepted;
+        logic signed [1:0] pending;
+        logic              reached;
+        logic              due;
 
-        assign at_boundary = count == boundary[k];
+        assign reached = (pending == 2'sd0 && {1'b0, count} >= boundary[k])
+                       | (pending == 2'sd1 && {1'b0, count} + {1'b0, frame_length} >= boundary[k]);
+        assign due = new_frame & (pending == 2'sd1 | (pending == 2'sd0 && boundary[k] < {1'b0, frame_length}));
+        assign at_boundary = reached | due;
+
+        always_ff @(posedge clk) begin
+            if (!clear_n) begin
+                pending <= 2'sd0;
+            end else begin
+                pending <= pending - 2'(at_boundary) + 2'(new_frame);
+            end
+        end
+
         assign repeated = capture_frame & seen & !at_boundary;
         assign accepted = capture_frame & ref_locked & !repeated;
 
