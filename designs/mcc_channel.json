@@ -27,38 +27,28 @@
     "sync": true
   },
   "bench": {
-    "top": "mcc_tb",
+    "top": "channel_tb",
     "files": [
-      "rtl/clock_mux.sv",
-      "rtl/reset_sync.sv",
-      "rtl/ingress_demux.sv",
-      "rtl/combiner.sv",
-      "rtl/timing_estimator.sv",
-      "rtl/loop_filter.sv",
-      "rtl/axil_regfile.sv",
-      "rtl/config_transfer.sv",
-      "rtl/mcc_top.sv",
-      "tb/mcc_tb.sv"
+      "tb/channel_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
-    "instance": "dut.u_channel0",
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=marker",
-      "+test=loop",
-      "+test=reference",
       "+test=delay_sweep",
-      "+test=rotation",
-      "+test=clip",
-      "+test=axi",
-      "+test=full_scale"
+      "+test=marker",
+      "+test=relock",
+      "+test=relock_next",
+      "+test=gaps",
+      "+test=full_scale",
+      "+test=core_reset",
+      "+test=impulse",
+      "+test=table",
+      "+test=table_reset",
+      "+test=lock"
     ]
   },
   "spec": "doc/plan.rst",

@@ -16,13 +16,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement, so synthesis leaves scan_out tied low and scan_in unread"
 
-# The partition's own bench, at its ports: the table port, a reset meeting a
-# table request, lock and the sample flags
-[[extra_bench]]
-top = "channel_tb"
-files = ["tb/channel_tb.sv"]
-plusargs = ["+test=table", "+test=table_reset", "+test=lock"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
