@@ -186,7 +186,9 @@ module delay_line (
         .read_data  (high_read_data)
     );
 
-    // Read data, registered at the macro pins with no logic in front
+    // Read data, registered at the macro pins with no logic in front. A read
+    // still in flight when the lock drops gives no shift, because the next
+    // lock can come one cycle after a relock, when the filter clear is over.
     logic [31:0] low_data;
     logic [31:0] high_data;
     logic        read_pending;
@@ -204,9 +206,9 @@ module delay_line (
         end else begin
             low_data <= low_read_data;
             high_data <= high_read_data;
-            read_pending <= ram_read;
+            read_pending <= ram_read && staying_locked;
             pending_bank <= ram_address[9];
-            shift <= read_pending;
+            shift <= read_pending && staying_locked;
             shift_bank <= pending_bank;
         end
     end
