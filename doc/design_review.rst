@@ -240,7 +240,11 @@ that it is not lost, with its state.
        when ``TARGET`` lies near half a frame, and a ``TARGET`` write in
        mid-interval moves the boundary; both can raise a false
        ``MARKER_MISSING`` or ``MARKER_REPEATED``.
-     - open; no bench run covers it
+     - fixed in RTL. The runs ``boundary_pulse`` (pulse moved by up to six
+       cycles with the ends near the wrap) and ``boundary_target`` (``TARGET``
+       written in mid-interval) failed 6 of 15 and 1 of 12 frames with the
+       equality. Each frame's interval now ends once, from the frame's own
+       start, and both runs pass every frame
    * - ``MARKER_MISSING`` for a disabled carrier
      - A disabled carrier has no markers, so its flag is set every interval
        once the reference is locked.
@@ -255,7 +259,9 @@ that it is not lost, with its state.
        with ``mu`` changing every period only ``test=delay_sweep`` sees an
        error, through its smoothness bound. A Farrow that swapped two
        samples' ``mu`` failed only that run.
-     - open; the bench needs a bit-exact run with a moving delay
+     - covered: ``mu_ramp`` compares every output bit with the model while
+       ``DELAY`` is written in every period, and a Farrow copy that swaps two
+       samples' ``mu`` fails it on 1,349 of 2,120 cycles
    * - The output after a random power-up state
      - Gate-level runs of the top start every register at a random value.
        For 21 to 26 cycles after the stream starts the composite output
@@ -267,8 +273,12 @@ that it is not lost, with its state.
        kept their power-up values into the first output. Silicon holds them
        clear by level. An RTL run with random initial values
        (``+verilator+rand+reset+2``) shows the same.
-     - fixed in RTL: the Farrow's clock gates are open while unlocked; all
-       12 bench runs pass from zeros, ones and three random starts
+     - fixed in RTL: the Farrow's clock gates are open while the channel's
+       reset clear is low, so the filter clear acts on a clock edge; all 12
+       bench runs pass from zeros, ones and three random starts. A first fix
+       that kept the gates open whenever the channel was unlocked cost 5 mW
+       of the channel's workload power (27.2 to 32.2 mW, runs r07 and r10)
+       on registers held by the clear
    * - Channel mutants that the top-level bench cannot reach
      - Of the 30 channel mutants in the all-modules draw, the top-level bench
        catches 25, one short of the bar. ``table_error`` stuck at 0 and the
@@ -277,16 +287,50 @@ that it is not lost, with its state.
        channel and answers an access that meets a core reset with SLVERR.
        The partition bench catches both (27 of 30, run r09), but a release
        counts the design's own bench alone.
-     - open for a release; the other three survivors (the marker valid bit
-       kept while unlocked, an HB2 history bit inverted at its output and
-       the NCO octant without reset) change no output in any reachable state,
-       by inspection
+     - the channel's own bench at its ports is the design's bench, so a
+       release counts it. The other three survivors (the marker valid bit kept
+       while unlocked, an HB2 history bit inverted at its output and the NCO
+       octant without reset) change no output of the channel: each was proved
+       equal to the unchanged module at the channel's outputs with SymbiYosys
+       in a scratch area, from any start after reset, and each proof failed on
+       a deliberately broken copy. The proofs are not part of the project.
+       A run that relocks every channel while markers wait in the delay lines
+       was also worked through: the markers are dropped and later ones are
+       measured from their own samples
    * - AXI read decode in one ``clk_cfg`` cycle
      - The read address goes from the pins through the register file's
        decode to ``s_axil_rdata`` in the 9.3 ns that the 6.5 ns input budget
        leaves, and misses by 0.505 ns once routed.
      - fixed by the flow: the top repairs setup to 0.6 ns of margin before
        routing, and r08 met +0.049 ns
+   * - A lock one cycle after a relock
+     - A relock with a sample in phase 0 and the next sample one cycle later,
+       which locks: the read issued in the relock cycle gave its shift two
+       cycles later, after the one-cycle filter clear, so a sample from before
+       the relock entered the Farrow history (``out_q`` -1 where 0 was due).
+       The top reaches it after a rotation change.
+     - fixed in RTL: a read in flight when the lock drops gives no shift. The
+       partition bench's ``relock_next`` failed on the earlier RTL, at RTL and
+       at gate level, and passes now
+   * - Hold of the AXI inputs in shift
+     - In shift the AXI inputs count from the mean ``scan_clk`` arrival over
+       every register, where the ``clk_cfg`` branch sits 0.094 ns later than
+       in func, and the flow repaired hold against its functional constraints
+       only. r10's top kept +0.0036 ns from ``s_axil_wdata[0]`` at the fast
+       corner.
+     - fixed by the flow: the ECO stage repairs hold with the shift
+       constraints first; on r10's top the same path has +0.035 ns
+   * - A table write met by a scan-mode reset with the clocks stopped
+     - With ``scan_mode`` high and the clocks stopped, a reset pulse four or six
+       core cycles after a table write is accepted clears the channel's table
+       port at once, while the top's transfer keeps the request, and the write
+       gets no AXI response. Found with a scratch bench; the case lies outside
+       functional use.
+     - open; listed
+   * - The loop's proportional term
+     - Every bench run that checks the loop by value sets ``KP`` to 0, so the
+       proportional product is not compared with the model.
+     - open; listed
    * - Input hold at the channel ports before the SDC follows the tree
      - In a probe run through the stock clock-tree step, the channel's input
        registers (``u_delay_line/hold_data``) missed hold by up to 0.82 ns,
