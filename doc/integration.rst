@@ -1,82 +1,364 @@
-=============================
+===============================
 Turracher-MCC integration notes
-=============================
+===============================
 
-These notes are for the chip team that places ``mcc_top``. The ports and
-registers are specified in the *Turracher-MCC interface specification*; this
-page covers what the surrounding chip must provide and what it receives.
+``mcc_top`` is a hard block of 2,970.72 x 1,980.72 um in IHP SG13G2. It
+holds four copies of the channel partition ``mcc_channel`` in a 2 x 2 array
+around a vertical spine with the shared logic, and 12 SRAM macros, three in
+each channel. Samples enter on the west edge, the composite output leaves on
+the east edge, and the block is configured over AXI4-Lite on the north edge.
+The ports, their protocols and the registers are defined in the
+*Turracher-MCC interface specification*. That document also gives the rules
+for the chip's side of the sample port, such as the strict tag rotation and
+frame markers of one carrier at least 16 samples apart.
 
-State of the hand-off
-=====================
+These notes give what the chip must provide and what it receives. Figures
+are from run r10, which is signed off at both levels, and from its
+databases (variant ``r10_eco``).
 
-Both levels are routed, passed through the ECO stage and streamed to GDS,
-and both sign-off runs pass (run r10). ``make handoff VARIANT=r10`` copies the
-views below, from the ``r10_eco`` databases, into ``build/handoff/``. The
-top's hold slack is thin in shift mode at the fast corner: 3.6 ps from
-``s_axil_wdata[0]`` into the register file, against the 0 ns minimum input
-delay of the shift constraints. The chip's drivers of the AXI inputs should
-not be earlier than that during scan shift.
+.. figure:: ../runs/r10_block_gds.png
 
-===================  ==============================================  =====================
-View                 Contents                                        From
-===================  ==============================================  =====================
-GDS                  ``mcc_top`` with the four channels merged       ``make top-final``
-LEF                  abstract of ``mcc_top`` and of ``mcc_channel``  ``make top-abstract``
-Liberty              both levels at slow, typical and fast, one      ``make top-abstract``,
-                     corner written per session                      ``make channel-abstract``
-Netlist              final Verilog of both levels                    the flow's final stage
-SPEF                 extracted parasitics of both levels             the flow's final stage
-SDC                  ``func`` and ``shift`` of both levels           ``constraints/``
-Skew schedule        *Turracher-MCC design specification*, *Clock     in repository
-                     tree and skew schedule*
-===================  ==============================================  =====================
+   The block from the top's GDS with the four channels merged, run r10.
+   SRAMs are drawn as blue boxes and the TopMetal2 straps as outlines.
 
-The SDCs take their port budgets from the mean clock arrival at the
-block's registers through a small Tcl helper (``at_mean_arrival``) of the
-sign-off tools installed on the build machine; a chip-level run needs the
-same helper, or the port delays replaced by numbers taken from the routed
-block's clock report.
+Clocks
+======
 
-Clocks and resets
-=================
+============  ==========  =========  ===============  =====
+Clock         Frequency   Period     Uncertainty      Mode
+                                     (setup / hold)
+============  ==========  =========  ===============  =====
+``clk_core``  122.88 MHz  8.138 ns   0.245 / 0.05 ns  func
+``clk_cfg``   61.44 MHz   16.276 ns  0.489 / 0.05 ns  func
+``scan_clk``  25 MHz      40 ns      1.2 / 0.05 ns    shift
+============  ==========  =========  ===============  =====
 
-``clk_core`` (122.88 MHz) and ``clk_cfg`` (61.44 MHz) must come from one PLL,
-edge-aligned, because every path between them is timed as synchronous and
-none has a synchronizer. ``scan_clk`` is used only in scan shift with
-``scan_mode`` and ``scan_en`` high. Each functional clock passes a clock
-multiplexer at the block root.
+``clk_core`` and ``clk_cfg`` must come from one PLL, edge-aligned, with
+``clk_cfg`` at half the rate. The block times every path between them as
+synchronous, and none has a synchronizer. These paths lie wholly inside the
+block, so the chip's timing through the Liberty views never sees them. The
+block was signed off with both clocks arriving at their pins together, and
+any difference between the two pin arrivals comes straight off the slack of
+those paths. No allowance for it has been derived, so the chip must balance
+the two pins against each other.
 
-Both resets are active low and are synchronized inside for assertion as well
-as release. Each must be held for at least four cycles of its own clock
-while that clock runs; a reset applied with the clock stopped takes effect
-only once the clock starts. After ``rst_core_n`` rises, table and core
-register accesses answer SLVERR for a few cycles (the *Turracher-MCC
-interface specification* gives the numbers).
+Each functional clock passes a clock multiplexer at the block root, which
+selects ``scan_clk`` while ``scan_mode`` is 1. ``scan_clk`` is used in scan
+shift only and needs no relation to the other two clocks.
 
-Pins and edges
-==============
+Resets
+======
 
-The sample port and ``tref_pulse`` enter on the west edge, the composite
-output leaves on the east edge, AXI4-Lite and the clock and reset pins are on
-the north edge, and scan on the south edge. The budgets are 4.0 ns of input
-delay on the sample port, 4.4 ns on ``tref_pulse``, 3.7 ns of output delay
-on the composite output and 6.5 ns each way on AXI, all from the mean clock
-arrival at the block's registers. Ports are driven by the equivalent of
-``sg13g2_buf_4`` (clocks ``sg13g2_buf_8``) into 20 fF.
+==============  ============  ======  ===========================================
+Reset           Clock         Active  Minimum width
+==============  ============  ======  ===========================================
+``rst_core_n``  ``clk_core``  low     4 ``clk_core`` cycles, with the clock running
+``rst_cfg_n``   ``clk_cfg``   low     4 ``clk_cfg`` cycles, with the clock running
+==============  ============  ======  ===========================================
 
-Power
-=====
+The minimum widths are those of the *Turracher-MCC design specification*,
+section *Resets*. Both pins are asynchronous. Each enters a two-register
+synchronizer in its own clock (``reset_sync``), which takes assertion as well
+as release on the clock, so a reset applied while its clock is stopped does
+nothing until the clock runs. A second pair of registers (``reset_retime``)
+turns the synchronized reset into a hold and a clear. As the RTL stands, the
+hold asserts two edges after the pin falls and the clear one edge later, and
+the hold releases four edges after the pin rises, one edge after the clear.
 
-The top uses TopMetal2 for power only and routes signals up to TopMetal1.
-The chip's grid must feed the block's TopMetal2 straps. The block's share of
-the 3% static drop per rail is 1.0% at the top and 2.0% inside each channel,
-so the chip's own drop up to the block's pins comes on top of those.
+The two resets can be applied independently. A core reset alone keeps the
+register settings, and a cfg reset alone leaves the core domain running
+with every channel disabled and muted. The *Turracher-MCC interface
+specification* (section *AXI4-Lite slave*) gives the timing seen on AXI
+after a reset:
+
+====================================================  ==========================
+Event                                                 Result
+====================================================  ==========================
+table or core register access accepted in the first   SLVERR
+``clk_core`` cycle after ``rst_core_n`` rises
+the same access, eight or more ``clk_core`` cycles    OKAY
+after the rise
+``rst_cfg_n`` rises                                   AXI ready outputs rise
+                                                      within eight ``clk_cfg``
+                                                      cycles
+====================================================  ==========================
+
+The constraints bound the path from each reset pin to its synchronizer to one
+period of its clock (40 ns in shift) and time no hold on it, so the chip may
+drive both resets asynchronously. With ``scan_mode`` at 1 the synchronizers
+and the retiming pass the reset pins straight to the registers, so both pins
+must be held high while the chains shift.
+
+Pins
+====
+
+All 231 signal pins are on the outline, 0.2 um wide and 1.0 um deep. Bit 0
+of every bus lies at the west end of a north or south group and at the south
+end of a west or east group. The counts and positions below were read from
+the top's LEF of run r10, and the routed database gives the same 231 pins
+plus VDD and VSS.
+
+=====  ======  ====  =========================  ===========================
+Edge   Layer   Pins  Span (um)                  Groups
+=====  ======  ====  =========================  ===========================
+North  Metal2  119   x = 1,283.52 to 1,687.20   clocks, resets, AXI4-Lite
+South  Metal2  42    x = 1,283.52 to 1,687.20   scan
+West   Metal3  37    y = 974.40 to 1,006.32     sample port, time reference
+East   Metal3  33    y = 974.40 to 1,006.32     composite output
+=====  ======  ====  =========================  ===========================
+
+The north and south pins lie over the spine (x = 1,275.36 to 1,695.36 um).
+The west and east pins lie in the mouths of the two plain channels between
+the channels (y = 971.46 to 1,009.26 um), which carry the sample port and the
+composite output to the spine.
+
+Positions are pin centres along the edge, from bit 0 to the last bit.
+
+=================  ======================  ===  ====  =====  ======================
+Group              Port                    Dir  Bits  Edge   Position (um)
+=================  ======================  ===  ====  =====  ======================
+Clocks and resets  ``clk_core``            in   1     north  1,283.52
+\                  ``clk_cfg``             in   1     north  1,286.88
+\                  ``scan_clk``            in   1     north  1,290.24
+\                  ``rst_core_n``          in   1     north  1,293.60
+\                  ``rst_cfg_n``           in   1     north  1,296.96
+AXI4-Lite          ``s_axil_awaddr``       in   16    north  1,300.32 to 1,351.68
+\                  ``s_axil_awvalid``      in   1     north  1,355.04
+\                  ``s_axil_awready``      out  1     north  1,358.88
+\                  ``s_axil_wdata``        in   32    north  1,362.24 to 1,468.32
+\                  ``s_axil_wstrb``        in   4     north  1,471.68 to 1,481.76
+\                  ``s_axil_wvalid``       in   1     north  1,485.60
+\                  ``s_axil_wready``       out  1     north  1,488.96
+\                  ``s_axil_bresp``        out  2     north  1,492.32 to 1,495.68
+\                  ``s_axil_bvalid``       out  1     north  1,499.04
+\                  ``s_axil_bready``       in   1     north  1,502.40
+\                  ``s_axil_araddr``       in   16    north  1,505.76 to 1,557.12
+\                  ``s_axil_arvalid``      in   1     north  1,560.48
+\                  ``s_axil_arready``      out  1     north  1,564.32
+\                  ``s_axil_rdata``        out  32    north  1,567.68 to 1,673.76
+\                  ``s_axil_rresp``        out  2     north  1,677.12 to 1,680.48
+\                  ``s_axil_rvalid``       out  1     north  1,683.84
+\                  ``s_axil_rready``       in   1     north  1,687.20
+Scan               ``scan_mode``           in   1     south  1,283.52
+\                  ``scan_en``             in   1     south  1,293.12
+\                  ``scan_in``             in   20    south  1,303.20 to 1,490.40
+\                  ``scan_out``            out  20    south  1,500.00 to 1,687.20
+Sample port        ``in_valid``            in   1     west   974.40
+\                  ``in_tag``              in   2     west   975.24 to 976.08
+\                  ``in_frame``            in   1     west   976.92
+\                  ``in_data``             in   32    west   978.18 to 1,005.48
+Time reference     ``tref_pulse``          in   1     west   1,006.32
+Composite output   ``out_valid``           out  1     east   974.40
+\                  ``out_data``            out  32    east   975.66 to 1,006.32
+=================  ======================  ===  ====  =====  ======================
+
+Address bits 1 and 0 of ``s_axil_awaddr`` and ``s_axil_araddr`` are not
+read, and bit 0 of ``s_axil_bresp`` and ``s_axil_rresp`` is always 0, since
+the block answers OKAY or SLVERR only.
+
+Keep-out
+========
+
+The LEF obstructs every layer from Metal1 to TopMetal2 over the whole
+outline, except the outermost 1.0 um of Metal3 along the east edge, where the
+output pins are. The chip therefore routes nothing across the block, supply
+included, and reaches every pin from outside the outline.
+
+The block keeps its own margin inside the outline. Its core stops 22.08 um
+short of the west and east edges and 18.90 um short of the south and north
+edges, and the channels and every standard cell lie within the core. Inside,
+each channel has a 3 um halo and each SRAM a 20 um halo, which concern the
+block alone. No halo outside the outline has been derived for the chip. It
+must leave room for the routes into the four pin spans and for its
+TopMetal2 straps, which meet the block at the west and east edges.
+
+Supply
+======
+
+The block has one supply, ``VDD`` and ``VSS``, at 1.20 V typical (1.08 V at
+the slow corner, 1.32 V at the fast). Its supply pins are 25 ``VDD`` and 25
+``VSS`` straps on TopMetal2, 5.0 um wide, across the full width of the block
+at a pitch of 75.6 um for each net. The lowest ``VSS`` strap starts at
+y = 73.16 um and each ``VDD`` strap lies 10.0 um above its ``VSS`` strap, up
+to the last ``VDD`` strap at y = 1,897.56 um. The top uses TopMetal2 for
+power only and joins each channel's TopMetal1 supply pins with vias.
+TopMetal2 is the kit's top metal and the block obstructs it, so the chip's
+grid must meet every strap in TopMetal2 at the west edge, the east edge or
+both.
+
+The 3% static drop allowed per rail is shared between the levels, because
+their drops add.
+
+===============  =====  ==============================
+Level            Share  Run r10, worst rail
+===============  =====  ==============================
+``mcc_top``      1.0%   0.168% (``VSS``, 2.02 mV)
+``mcc_channel``  2.0%   0.093% (``VDD``, 1.11 mV)
+===============  =====  ==============================
+
+Both analyses held the supply pins ideal, the top's TopMetal2 straps over
+their whole length and the channel's TopMetal1 pins. Neither the chip's own
+drop up to the block's edges nor the drop along the straps from the edges
+inward is in these figures. Sign-off in run r10 estimates 157.5 mW at the
+typical corner on the bench's workload run, four channels included.
+
+Port budgets
+============
+
+Every port delay counts from the clock's arrival at the block's registers,
+taken at the register nearest their mean, and not from the clock pin. The
+minimum delay is 0 ns on every port. Inputs were driven by the equivalent of
+``sg13g2_buf_4`` (clock pins ``sg13g2_buf_8``), and every output was loaded
+with 20 fF.
+
+==================================================  =====  ============  ===========  ============
+Ports                                               Mode   Clock         Input delay  Output delay
+==================================================  =====  ============  ===========  ============
+sample port (``in_valid``, ``in_tag``,              func   ``clk_core``  4.0 ns
+``in_frame``, ``in_data``)
+``tref_pulse``                                      func   ``clk_core``  4.4 ns
+composite output (``out_valid``, ``out_data``)      func   ``clk_core``               3.7 ns
+AXI4-Lite (``s_axil_*``)                            func   ``clk_cfg``   6.5 ns       6.5 ns
+``scan_in``, ``scan_out`` (quiet)                   func   ``clk_core``  4.0 ns       4.0 ns
+``scan_in``, ``scan_out``                           shift  ``scan_clk``  16.0 ns      16.0 ns
+sample port, ``tref_pulse``, AXI4-Lite,             shift  ``scan_clk``  16.0 ns      16.0 ns
+composite output
+==================================================  =====  ============  ===========  ============
+
+``scan_mode`` and ``scan_en`` are constant in each signed-off mode and are
+not timed. The resets are covered under *Resets*.
+
+The arrival at the block's registers, in run r10:
+
+============  =====  ========  ========  ========
+Clock         Mode   Slow      Typical   Fast
+============  =====  ========  ========  ========
+``clk_core``  func   2.765 ns  1.759 ns  1.207 ns
+``clk_cfg``   func   2.933 ns  1.840 ns  1.247 ns
+``scan_clk``  shift  3.858 ns  2.364 ns  1.543 ns
+============  =====  ========  ========  ========
+
+For example, with the r10 figures a sample-port input must reach its pin
+within 6.765 ns of the ``clk_core`` edge at the pin (2.765 + 4.0) at the slow
+corner, and it must not change before 1.207 ns after that edge at the fast
+corner. The chip's timing through the Liberty views checks each path in
+full, and the budgets show how much of each cycle the block leaves to the
+chip.
 
 Scan
 ====
 
-There are 20 chains: ``scan_in[4k+3:4k]`` and ``scan_out[4k+3:4k]`` belong to
-channel ``k``, bits 16 and 17 to the top's ``clk_core`` registers and 18 and
-19 to its ``clk_cfg`` registers. A channel's chains hold 614 flops each and
-the top's 1,057, 1,057, 266 and 267, so a shift needs 1,057 ``scan_clk``
-cycles. In functional mode ``scan_out`` shows the last flop of each chain.
+Every register of the block is a scan flop, 12,471 in all on 20 chains.
+Chains are stitched by location after global placement, and each holds the
+registers of one clock only, so none needs a lockup latch.
+
+==================  ==============================  ======  ==========
+Chain bits          Registers                       Chains  Flops each
+==================  ==============================  ======  ==========
+4k to 4k + 3        channel k (``u_channelk``)      16      614
+16, 17              top, ``clk_core``               2       1,057
+18                  top, ``clk_cfg``                1       266
+19                  top, ``clk_cfg``                1       267
+==================  ==============================  ======  ==========
+
+The lengths are from the scan stitching of run r10 at both levels, and r10's
+scan shift check on the final netlists found the same lengths and flushed a
+pattern through every chain. A load or unload takes 1,057 ``scan_clk``
+cycles, set by the top's two core chains, which is 42.3 us at 25 MHz.
+
+=========  =============  ===========  ==================================
+Step       ``scan_mode``  ``scan_en``  Clock
+=========  =============  ===========  ==================================
+function   0              0            ``clk_core``, ``clk_cfg``
+shift      1              1            ``scan_clk``
+capture    1              0            ``scan_clk``, not signed off
+=========  =============  ===========  ==================================
+
+``scan_mode`` stays at 1 through the whole test. It selects ``scan_clk`` at
+both root multiplexers and passes the reset pins around the synchronizers.
+``scan_en`` is the test enable of the clock gates, so every gate is open in
+shift and capture goes through the functional enables. Capture runs on
+``scan_clk`` at 25 MHz and is not a signed-off mode. The change of
+``scan_en`` between shift and capture reaches about 12,500 pins and is timed
+in neither mode, so the tester must hold ``scan_en`` for whole scan periods
+around capture. In functional mode each ``scan_out`` shows the last flop of
+its chain.
+
+Views
+=====
+
+``make handoff`` writes the views of both levels into ``build/handoff/``
+from the ECO databases of the run that ``VARIANT`` names. The corners are
+slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C).
+
+=============  ======  ===================  =================================================
+View           Levels  Corners and modes    Contents
+=============  ======  ===================  =================================================
+GDS            both    n/a                  layout, the top's with the four channels and the
+                                            12 SRAM macros merged
+LEF            both    n/a                  abstract with pins, supply straps and
+                                            obstructions
+Liberty        both    slow, typical, fast  timing model, one file a corner
+Netlist        both    n/a                  final Verilog, after the ECO stage
+SPEF           both    slow, typical, fast  extracted parasitics, one file a corner
+SDC            both    func and shift at    stand-alone constraints, one file a level, mode
+                       each corner          and corner, with the port delays as numbers
+Skew schedule  block   slow, fast           the scheduled clock offsets as built, from the
+                                            project's clock check
+Manifest       n/a     n/a                  the list of files in the hand-off
+=============  ======  ===================  =================================================
+
+The top's sign-off timed the channels through their Liberty views, as the
+chip will time the top. The project's flat check timed setup and hold across
+the hierarchy in both modes at the slow and fast corners, and in run r10 its
+worst slacks were +0.196 ns (setup, func), +0.066 ns (hold, func),
++5.078 ns (setup, shift) and +0.018 ns (hold, shift).
+
+The kit's extraction rules are nominal only, so sign-off takes the slow and
+fast corners' capacitance as the nominal times 1.12 and 0.88. The kit has
+fast data for the SRAM only at 1.32 V and -55 C, and the flow's fast corner
+of the channel uses it.
+
+Some checks were left to the chip. Sign-off in run r10 checked neither metal
+density nor the kit's extra DRC rules at either level, and it checked each
+level with the one below as a black box (the SRAMs in the channel, the
+channels in the top). Neither LEF carries antenna data, so a chip-level
+antenna check sees no gate area behind the block's inputs, and the top's own
+check could not cover the channel inputs for the same reason. The power
+figure comes from a zero-delay simulation, so glitch power is left out.
+
+Open items
+==========
+
+=======================================  ===================================================
+Item                                     State
+=======================================  ===================================================
+Hold in shift at the fast corner         +0.004 ns at the top in run r10, from
+                                         ``s_axil_wdata[0]`` to
+                                         ``u_transfer/table_write_data[0]``. Hold repair in
+                                         shift mode is being added to the flow, and the
+                                         release run's figure will replace this one.
+Mutants at a release                     A release counts the top-level bench alone, which
+                                         catches 25 of the 30 channel mutants, one short of
+                                         the bar. With the partition bench the channel's
+                                         sign-off catches 27 (run r10).
+Marker interval boundary                 Found by equality, so a reference pulse that moves
+                                         the count while ``TARGET`` lies near half a frame,
+                                         or a ``TARGET`` write in mid-interval, can raise a
+                                         false ``MARKER_MISSING`` or ``MARKER_REPEATED``.
+                                         No bench run covers it.
+Per-period ``mu`` changes                Checked only by the smoothness bound of
+                                         ``test=delay_sweep``. The bench needs a bit-exact
+                                         run with a moving delay.
+Scan capture                             Not a signed-off mode, and the change of
+                                         ``scan_en`` between shift and capture is not timed.
+Drop along the TopMetal2 straps          Not analyzed. Run r10 held every strap at the
+                                         supply over its whole length, while the chip can
+                                         feed the straps only at the block's west and east
+                                         edges.
+=======================================  ===================================================
+
+The bench and scan items are described in the *Turracher-MCC design
+review*, sections *Review of the first full pass* and *Known weaknesses*, and
+the hold figure in the run record *r10: make signoff from a clean clone,
+signed off*.

@@ -11,7 +11,7 @@ proportional-integral loop steers each carrier's delay against the fronthaul
 time reference. The block is one top, `mcc_top`, holding four copies of one
 hardened partition, `mcc_channel`, with 12 SRAM macros in all.
 
-![Routed channel partition, runs r09 and r10 (one database)](runs/r09_channel_routed.png)
+![The whole block from the top's GDS with the four channels merged, run r10 (SRAMs in blue)](runs/r10_block_gds.png)
 
 The design is **signed off**: `make signoff VARIANT=r10`, run on a clean clone
 (run r10), rebuilt both levels to GDS, passed each routed level through the
