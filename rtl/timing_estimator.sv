@@ -150,14 +150,21 @@ module timing_estimator (
     end
 
     // Interval ends TARGET + floor(N/2), counted from the start of the frame
-    // and so up to one and a half frames, one carrier per cycle
-    logic [1:0]         boundary_turn;
-    logic [1:0]         boundary_carrier;
-    logic signed [24:0] boundary_target;
-    logic signed [24:0] boundary_sum;
-    logic [3:0][24:0]   boundary;
+    // and so up to one and a half frames, one carrier per cycle. Each end is
+    // also kept one frame back (TARGET - ceil(N/2)), where the previous
+    // frame's end lies in this one, so the marker check compares the count
+    // with registers only.
+    logic [1:0]               boundary_turn;
+    logic [1:0]               boundary_carrier;
+    logic signed [24:0]       boundary_target;
+    logic signed [24:0]       boundary_sum;
+    logic signed [24:0]       boundary_back_sum;
+    logic [3:0][24:0]         boundary;
+    logic [3:0][24:0]         boundary_back;
+    logic [3:0]               boundary_in_frame;
 
     assign boundary_sum = boundary_target + half_length;
+    assign boundary_back_sum = boundary_target - upper_bound;
 
     always_ff @(posedge clk) begin
         if (!clear_n) begin
@@ -171,6 +178,8 @@ module timing_estimator (
         boundary_target <= $signed({1'b0, target[boundary_turn]});
 
         boundary[boundary_carrier] <= boundary_sum;
+        boundary_back[boundary_carrier] <= boundary_back_sum;
+        boundary_in_frame[boundary_carrier] <= boundary_back_sum[24];
     end
 
     // A restart in the second half of the frame starts the next frame. One in
@@ -212,8 +221,8 @@ module timing_estimator (
         logic              due;
 
         assign reached = (pending == 2'sd0 && {1'b0, count} >= boundary[k])
-                       | (pending == 2'sd1 && {1'b0, count} + {1'b0, frame_length} >= boundary[k]);
-        assign due = new_frame & (pending == 2'sd1 | (pending == 2'sd0 && boundary[k] < {1'b0, frame_length}));
+                       | (pending == 2'sd1 && $signed({1'b0, count}) >= $signed(boundary_back[k]));
+        assign due = new_frame & (pending == 2'sd1 | (pending == 2'sd0 && boundary_in_frame[k]));
         assign at_boundary = reached | due;
 
         always_ff @(posedge clk) begin
