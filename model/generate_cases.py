@@ -13,7 +13,9 @@ from pathlib import Path
 
 from mcc_model import (
     HB1_COEFFICIENTS,
+    HB2_COEFFICIENTS,
     INGRESS_LATENCY,
+    HalfBand,
     SETTING_LAG,
     pack_iq,
     run_top,
@@ -224,6 +226,40 @@ def mu_ramp(directory, hb1_taps, latency):
     assert clip_count == 0, "the ramp case must not clip"
 
 
+def hb2_totals(value, hb1_taps):
+    """HB2 sums, rounding constant included, for one impulse at D = mu = 0."""
+    hb1 = HalfBand(HB1_COEFFICIENTS[hb1_taps])
+    hb2 = HalfBand(HB2_COEFFICIENTS)
+    totals = []
+    for n in range(2 * hb1_taps):
+        for z in hb1.push((value, value) if n == 0 else (0, 0)):
+            hb2.inputs.append(z)
+            if any(i for i, _ in hb2.inputs[-6:]):
+                totals.append(hb2.accumulate(0) + 65536)
+    return totals
+
+
+def hb2_rounding(directory, hb1_taps):
+    # A change of 1 or 2 in the low bits of an HB2 sum only shows at the
+    # output when the sum sits next to a rounding step, so we pick impulses
+    # whose sums lie within 2 LSB below a step or on it. Values closer than
+    # 1,000 to one already taken add nothing and are skipped.
+    step = 1 << 17
+    below, on = [], []
+    for value in range(-32768, 32768):
+        if abs(value) < 1000:
+            continue
+        residues = [total % step for total in hb2_totals(value, hb1_taps)]
+        for found, near in ((below, any(r >= step - 2 for r in residues)),
+                            (on, any(r <= 1 for r in residues))):
+            if near and (not found or value - found[-1] >= 1000):
+                found.append(value)
+
+    values = below + on
+    write_hex(directory / "hb2_rounding.hex", 8, [pack_iq(value, value) for value in values])
+    print(f"hb2_rounding: {len(below)} values below a step {below}, {len(on)} on a step {on}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--latency", type=int, default=30, help="top latency L in cycles")
@@ -237,6 +273,7 @@ def main():
     workload(args.output, args.hb1_taps, args.latency)
     clip(args.output, args.hb1_taps, args.latency)
     mu_ramp(args.output, args.hb1_taps, args.latency)
+    hb2_rounding(args.output, args.hb1_taps)
 
 
 if __name__ == "__main__":
