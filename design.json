@@ -68,7 +68,7 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=marker +then=boundary_target",
-      "+test=loop",
+      "+test=loop +then=loop_pause",
       "+test=reference +then=boundary_pulse",
       "+test=delay_sweep +then=mu_ramp",
       "+test=rotation",
