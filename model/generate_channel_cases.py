@@ -483,9 +483,10 @@ def impulse(directory, hb1_taps, latency):
     stream = Stream(0)
     stream.set_enable(0, True)
 
-    # Impulses at D = mu = 0 with nco_freq 0. An I value of 12516 leaves two
-    # HB2 sums just below a rounding step, and Q values of 1375, 0, -4 and 3
-    # leave one HB1 sum 5 LSB below one, so the low adder bits show.
+    # Impulses at D = mu = 0 with nco_freq 0. Q values of 1375, 0, -4 and 3
+    # leave one HB1 sum 5 LSB below a rounding step, so the low adder bits of
+    # HB1 show. The I value of 12516 was picked for HB2 with 23 HB1 taps and
+    # no longer lands next to a step with 19.
     words = [0] * 40 + [pack_iq(16384, -12000)] + [0] * 60 + [pack_iq(12516, 0)] + [0] * 60
     words += [pack_iq(0, 1375), 0, pack_iq(0, -4), pack_iq(0, 3)] + [0] * 60
     words += noise(generator, 200, 12000)
