@@ -244,7 +244,12 @@ that it is not lost, with its state.
        cycles with the ends near the wrap) and ``boundary_target`` (``TARGET``
        written in mid-interval) failed 6 of 15 and 1 of 12 frames with the
        equality. Each frame's interval now ends once, from the frame's own
-       start, and both runs pass every frame
+       start, and both runs pass every frame. In the first layout of that
+       fix (run r11) the top missed setup by 0.48 ns at global route, on
+       343 endpoints: the check added ``FRAME_LENGTH`` to the count before
+       the compare, on a path launched by ``clk_cfg``. The end one frame
+       back is now kept in the boundary pipeline beside the end itself, so
+       the compare reads registers only
    * - ``MARKER_MISSING`` for a disabled carrier
      - A disabled carrier has no markers, so its flag is set every interval
        once the reference is locked.
@@ -297,6 +302,30 @@ that it is not lost, with its state.
        A run that relocks every channel while markers wait in the delay lines
        was also worked through: the markers are dropped and later ones are
        measured from their own samples
+   * - Survivors of the current draw
+     - With the estimator's final RTL the channel's bench leaves 17, 23, 99,
+       105 and 110, and the top-level bench left 6, 7, 18, 22, 92, 97, 106
+       and 107 (``signoff run --only mutants`` on commit 4d60a81). The top's
+       18 (the loop's base cleared to bit 25) and 22 (a low bit of an HB2
+       adder tree) were reachable.
+     - 18 and 22 are caught: ``loop_pause``, chained after ``loop``, pauses
+       ``LOOP_ENABLE`` across each frame's update and checks that
+       ``APPLIED_DELAY`` restarts from zero, and ``latency`` sends every
+       carrier impulses whose HB2 sums lie within 2 LSB of a rounding step
+       (``tests/cases/hb2_rounding.hex``, from the model). The others change
+       no output under inputs the specification allows. The marker valid bit
+       kept or set while unlocked (17, 110) is overwritten, because after a
+       lock every address is written before it is read. HB2's history bit
+       (23) and HB1's ``out_valid`` and centre tap (99, 105, 106) differ only
+       in cycles whose values no reader takes. The NCO and transfer answers
+       (97, 107) need a table access to an enabled channel, which the
+       register file refuses, and channel 0 leaving hold a cycle early (7)
+       falls in a cycle where the top still holds it. 6 and 92 change
+       ``s_axil_rdata`` or ``s_axil_rresp`` only while ``s_axil_rvalid`` is
+       low. Side-by-side simulations of the unchanged and the mutated RTL
+       with random legal inputs (200,000 cycles a run at the channel,
+       400,000 at the top, in a scratch area and not part of the project)
+       showed no other difference
    * - AXI read decode in one ``clk_cfg`` cycle
      - The read address goes from the pins through the register file's
        decode to ``s_axil_rdata`` in the 9.3 ns that the 6.5 ns input budget

@@ -69,6 +69,8 @@ and the failure for those added in the first full pass.
 | `make check-clocks` | skew, insertion delays, channel pin match, every scheduled pin against its column, clk_cfg against clk_core | the schedule tolerance tightened to 50 ps (14 failures) |
 | `make check-floorplan-routed` | routed channel utilization, plain channel widths | the placed channel (47.0%) |
 | `make check-hold-share` | hold-buffer share of cell area per level | the limit tightened to 0.1% |
+| `make skew-schedule` | the skew schedule report for chip integration: every scheduled pin by name, planned against achieved offset at the slow and fast corner, per-level skew and insertion, hold-buffer share; fails on a pin outside 150 ps, a pin missing or extra against the RTL's registers | a 1 ps tolerance (18 figures); a wrong plan; a missing register |
+| `make check-handoff` | the hand-off set read in a fresh OpenSTA session per level, mode and corner: no unmatched constraint name, no unannotated net, no Liberty view missing arcs, worst setup and hold within 5 ps of sign-off's | the top's typical view without the channel's arcs (before the top read the channel's typical view) |
 
 ## Required tools
 
@@ -85,19 +87,20 @@ make ci
 ```
 
 runs the model self-test, `signoff run signoff/mcc_top.toml --only
-lock,design,bench,mutants,coverage`, the channel's bench runs (the partition
-bench among them), the channel through global placement with its
-own checks (unconstrained endpoints, constraints that match nothing, macro
-legality, unconnected supplies), the floorplan and scan rule check,
-`signoff run --early` on the placed channel and on the top's synthesized
-netlist. CI (`.ci/run`) installs what these use and calls it.
+lock,design,bench,mutants,coverage`, `signoff run signoff/mcc_channel.toml
+--only lock,design,bench` (the channel's own bench, twelve runs, is its
+design's bench), the channel through global placement with its own checks
+(unconstrained endpoints, constraints that match nothing, macro legality,
+unconnected supplies), the floorplan and scan rule check, and `signoff run
+--early` on the placed channel and on the top's synthesized netlist.
+CI (`.ci/run`) installs what these use and calls it.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
-| `tb/` | the self-checking top-level testbench (twelve runs), the partition bench of `mcc_channel` at its own ports (three runs), and the scan shift and four-state netlist benches |
+| `tb/` | the self-checking top-level testbench (twelve runs, three of them chaining a second test), the bench of `mcc_channel` at its own ports (twelve runs), and the scan shift and four-state netlist benches |
 | `checks/` | the project's own checks of the netlists and the routed design |
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated vectors of the bench |
@@ -117,7 +120,11 @@ netlist. CI (`.ci/run`) installs what these use and calls it.
 | `make channel-final`, `make top-final` | the flow to GDS |
 | `make channel-eco` | timing ECO on the routed channel against sign-off's parasitics, into the variant `CHANNEL_VARIANT_eco` |
 | `make channel-abstract`, `make top-abstract` | LEF and timing views, one corner a session |
-| `make signoff` | every level from a clean build to GDS, both sign-off runs and the own checks (`VARIANT=` names the build) |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels into `build/handoff/` |
+| `make signoff` | every level from a clean build to GDS through its ECO stage, sign-off of both levels whole and under `--release`, the own checks and the hand-off set with its check (`VARIANT=` names the build) |
+| `make handoff` | GDS (the top with the channels merged), LEF, Liberty per corner, netlists, SPEF per corner, stand-alone SDC per mode and corner, and the skew schedule of both levels into `build/handoff/`, with `MANIFEST.tsv` |
+| `make top-eco` | the same ECO on the routed top, into `TOP_VARIANT_eco` |
 | `make check-scan`, `make check-xprop`, `make check-static` | the project's own checks |
+| `make skew-schedule` | the skew schedule report, `build/checks/static/skew_schedule.rst` |
+| `make check-handoff` | the hand-off set in a fresh OpenSTA session against sign-off |
+| `make block-picture` | the picture of the whole block from the top's GDS |
 | `make ci` | the CI checks |
