@@ -348,7 +348,9 @@ that it is not lost, with its state.
        only. r10's top kept +0.0036 ns from ``s_axil_wdata[0]`` at the fast
        corner.
      - fixed by the flow: the ECO stage repairs hold with the shift
-       constraints first; on r10's top the same path has +0.035 ns
+       constraints first; on r10's top the same path has +0.035 ns. In
+       release 1.0 (run r12) the step found nothing to repair, and the top's
+       worst shift hold is +0.043 ns at the fast corner
    * - A table write met by a scan-mode reset with the clocks stopped
      - With ``scan_mode`` high and the clocks stopped, a reset pulse four or six
        core cycles after a table write is accepted clears the channel's table

@@ -13,12 +13,12 @@ for the chip's side of the sample port, such as the strict tag rotation and
 frame markers of one carrier at least 16 samples apart.
 
 These notes give what the chip must provide and what it receives. Figures
-are from run r10, which is signed off at both levels, and from its
-databases (variant ``r10_eco``).
+are from release 1.0 (commit 4d60a81), built and signed off at both levels
+by run r12, and from its databases (variant ``r12_eco``).
 
-.. figure:: ../runs/r10_block_gds.png
+.. figure:: ../runs/r12_block_gds.png
 
-   The block from the top's GDS with the four channels merged, run r10.
+   The block from the top's GDS with the four channels merged, run r12.
    SRAMs are drawn as blue boxes and the TopMetal2 straps as outlines.
 
 Clocks
@@ -95,7 +95,7 @@ Pins
 All 231 signal pins are on the outline, 0.2 um wide and 1.0 um deep. Bit 0
 of every bus lies at the west end of a north or south group and at the south
 end of a west or east group. The counts and positions below were read from
-the top's LEF of run r10, and the routed database gives the same 231 pins
+the top's LEF of run r12, and the routed database gives the same 231 pins
 plus VDD and VSS.
 
 =====  ======  ====  =========================  ===========================
@@ -190,17 +190,20 @@ The 3% static drop allowed per rail is shared between the levels, because
 their drops add.
 
 ===============  =====  ==============================
-Level            Share  Run r10, worst rail
+Level            Share  Run r12, worst rail
 ===============  =====  ==============================
-``mcc_top``      1.0%   0.168% (``VSS``, 2.02 mV)
-``mcc_channel``  2.0%   0.093% (``VDD``, 1.11 mV)
+``mcc_top``      1.0%   0.512% (``VDD``, 6.14 mV)
+``mcc_channel``  2.0%   0.141% (``VDD``, 1.69 mV)
 ===============  =====  ==============================
 
-Both analyses held the supply pins ideal, the top's TopMetal2 straps over
-their whole length and the channel's TopMetal1 pins. Neither the chip's own
-drop up to the block's edges nor the drop along the straps from the edges
-inward is in these figures. Sign-off in run r10 estimates 157.5 mW at the
-typical corner on the bench's workload run, four channels included.
+The top's analysis feeds each ``VDD`` and ``VSS`` strap only at its west
+and east ends, 50 points a net, as the chip will, so the drop along the
+straps is in its figure. The channel's analysis holds its TopMetal1 supply
+pins ideal, and the drop from the top's grid down to them is the top's. The
+chip's own drop up to the block's edges is not in these figures. Sign-off in
+run r12 estimates 192.0 mW at the typical corner on the top-level bench's
+workload run, with each channel counted at its own bench's workload figure
+(40.49 mW).
 
 Port budgets
 ============
@@ -228,27 +231,27 @@ composite output
 ``scan_mode`` and ``scan_en`` are constant in each signed-off mode and are
 not timed. The resets are covered under *Resets*.
 
-The arrival at the block's registers, in run r10:
+The arrival at the block's registers, in run r12:
 
 ============  =====  ========  ========  ========
 Clock         Mode   Slow      Typical   Fast
 ============  =====  ========  ========  ========
-``clk_core``  func   2.765 ns  1.759 ns  1.207 ns
-``clk_cfg``   func   2.933 ns  1.840 ns  1.247 ns
-``scan_clk``  shift  3.858 ns  2.364 ns  1.543 ns
+``clk_core``  func   2.854 ns  1.811 ns  1.241 ns
+``clk_cfg``   func   2.866 ns  1.799 ns  1.222 ns
+``scan_clk``  shift  3.929 ns  2.406 ns  1.570 ns
 ============  =====  ========  ========  ========
 
-For example, with the r10 figures a sample-port input must reach its pin
-within 6.765 ns of the ``clk_core`` edge at the pin (2.765 + 4.0) at the slow
-corner, and it must not change before 1.207 ns after that edge at the fast
-corner. The chip's timing through the Liberty views checks each path in
+For example, with the r12 figures a sample-port input must reach its pin
+within 6.854 ns of the ``clk_core`` edge at the pin (2.854 + 4.0) at the slow
+corner, and it must not change before 1.241 ns after that edge at the fast
+corner. The stand-alone SDC of the hand-off set carries these numbers. The chip's timing through the Liberty views checks each path in
 full, and the budgets show how much of each cycle the block leaves to the
 chip.
 
 Scan
 ====
 
-Every register of the block is a scan flop, 12,471 in all on 20 chains.
+Every register of the block is a scan flop, 12,583 in all on 20 chains.
 Chains are stitched by location after global placement, and each holds the
 registers of one clock only, so none needs a lockup latch.
 
@@ -256,15 +259,15 @@ registers of one clock only, so none needs a lockup latch.
 Chain bits          Registers                       Chains  Flops each
 ==================  ==============================  ======  ==========
 4k to 4k + 3        channel k (``u_channelk``)      16      614
-16, 17              top, ``clk_core``               2       1,057
+16, 17              top, ``clk_core``               2       1,113
 18                  top, ``clk_cfg``                1       266
 19                  top, ``clk_cfg``                1       267
 ==================  ==============================  ======  ==========
 
-The lengths are from the scan stitching of run r10 at both levels, and r10's
+The lengths are from the scan stitching of run r12 at both levels, and r12's
 scan shift check on the final netlists found the same lengths and flushed a
-pattern through every chain. A load or unload takes 1,057 ``scan_clk``
-cycles, set by the top's two core chains, which is 42.3 us at 25 MHz.
+pattern through every chain. A load or unload takes 1,113 ``scan_clk``
+cycles, set by the top's two core chains, which is 44.5 us at 25 MHz.
 
 =========  =============  ===========  ==================================
 Step       ``scan_mode``  ``scan_en``  Clock
@@ -310,16 +313,24 @@ Manifest       n/a     n/a                  the list of files in the hand-off
 
 The top's sign-off timed the channels through their Liberty views, as the
 chip will time the top. The project's flat check timed setup and hold across
-the hierarchy in both modes at the slow and fast corners, and in run r10 its
-worst slacks were +0.196 ns (setup, func), +0.066 ns (hold, func),
-+5.078 ns (setup, shift) and +0.018 ns (hold, shift).
+the hierarchy in both modes at the slow and fast corners, and in run r12 its
+worst slacks were +0.065 ns (setup, func), +0.074 ns (hold, func),
++5.065 ns (setup, shift) and +0.040 ns (hold, shift).
+
+The set of release 1.0 has 31 files, listed with their sizes and checksums in
+the run record's manifest (``runs/r12_handoff_manifest.tsv``). In run r12,
+``make check-handoff`` read every level, mode and corner of it in a fresh
+OpenSTA session, from the netlists, the SPEF and the stand-alone SDC. It
+found no unmatched constraint name, no unannotated net with a load and no
+Liberty view without the arcs of the others, and every worst setup and hold
+slack was within 0.04 ps of sign-off's.
 
 The kit's extraction rules are nominal only, so sign-off takes the slow and
 fast corners' capacitance as the nominal times 1.12 and 0.88. The kit has
 fast data for the SRAM only at 1.32 V and -55 C, and the flow's fast corner
 of the channel uses it.
 
-Some checks were left to the chip. Sign-off in run r10 checked neither metal
+Some checks were left to the chip. Sign-off in run r12 checked neither metal
 density nor the kit's extra DRC rules at either level, and it checked each
 level with the one below as a black box (the SRAMs in the channel, the
 channels in the top). Neither LEF carries antenna data, so a chip-level
@@ -333,32 +344,20 @@ Open items
 =======================================  ===================================================
 Item                                     State
 =======================================  ===================================================
-Hold in shift at the fast corner         +0.004 ns at the top in run r10, from
-                                         ``s_axil_wdata[0]`` to
-                                         ``u_transfer/table_write_data[0]``. Hold repair in
-                                         shift mode is being added to the flow, and the
-                                         release run's figure will replace this one.
-Mutants at a release                     A release counts the top-level bench alone, which
-                                         catches 25 of the 30 channel mutants, one short of
-                                         the bar. With the partition bench the channel's
-                                         sign-off catches 27 (run r10).
-Marker interval boundary                 Found by equality, so a reference pulse that moves
-                                         the count while ``TARGET`` lies near half a frame,
-                                         or a ``TARGET`` write in mid-interval, can raise a
-                                         false ``MARKER_MISSING`` or ``MARKER_REPEATED``.
-                                         No bench run covers it.
-Per-period ``mu`` changes                Checked only by the smoothness bound of
-                                         ``test=delay_sweep``. The bench needs a bit-exact
-                                         run with a moving delay.
+``clk_core`` and ``clk_cfg`` at the      The block was signed off with both pins at the
+pins                                     same arrival. No allowance for a difference has
+                                         been derived, so the chip must balance them.
 Scan capture                             Not a signed-off mode, and the change of
                                          ``scan_en`` between shift and capture is not timed.
-Drop along the TopMetal2 straps          Not analyzed. Run r10 held every strap at the
-                                         supply over its whole length, while the chip can
-                                         feed the straps only at the block's west and east
-                                         edges.
+A table write met by a scan-mode reset   With ``scan_mode`` high and the clocks stopped, a
+                                         reset pulse shortly after an accepted table write
+                                         leaves that write without an AXI response. This
+                                         lies outside functional use.
+The loop's proportional term             No bench run compares the product of ``KP`` with
+                                         the model by value.
+Metal density and extra DRC rules        Not run at either level.
 =======================================  ===================================================
 
 The bench and scan items are described in the *Turracher-MCC design
-review*, sections *Review of the first full pass* and *Known weaknesses*, and
-the hold figure in the run record *r10: make signoff from a clean clone,
-signed off*.
+review*, section *Known weaknesses*, and the figures of these notes in the
+run record *r12: release 1.0, make signoff*.

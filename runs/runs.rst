@@ -35,4 +35,8 @@ r09   mcc_top      HB1 19  sign-off    +0.196    0.0        +0.003  0         0 
 r09e  mcc_top      HB1 19  ECO         +0.196    0.0        +0.004  0         0      slack and electrical pass
 r10   mcc_channel  HB1 19  sign-off    +0.366    0.0        +0.051  0         0      460,241 um2, 51.9% routed, PASS
 r10   mcc_top      HB1 19  sign-off    +0.196    0.0        +0.004  0         0      343,326 um2 after ECO, PASS
+r11   mcc_channel  HB1 19  sign-off    +0.059    0.0        +0.048  0         0      as r12, PASS but record
+r11   mcc_top      HB1 19  global rt.  -0.481    -46.9      n/a     0         n/a    stopped, interval check
+r12   mcc_channel  HB1 19  sign-off    +0.059    0.0        +0.048  0         0      462,708 um2, 52.2% routed, PASS
+r12   mcc_top      HB1 19  sign-off    +0.133    0.0        +0.043  0         0      361,191 um2, PASS, release 1.0
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================
