@@ -283,7 +283,9 @@ that it is not lost, with its state.
        bench runs pass from zeros, ones and three random starts. A first fix
        that kept the gates open whenever the channel was unlocked cost 5 mW
        of the channel's workload power (27.2 to 32.2 mW, runs r07 and r10)
-       on registers held by the clear
+       on registers held by the clear. With the gates open only while the
+       reset clear is low, release 1.0's channel takes 27.5 mW on the same
+       workload (run r12, measured outside the release run)
    * - Channel mutants that the top-level bench cannot reach
      - Of the 30 channel mutants in the all-modules draw, the top-level bench
        catches 25, one short of the bar. ``table_error`` stuck at 0 and the

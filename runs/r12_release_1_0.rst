@@ -163,6 +163,27 @@ The skew schedule report of this run is kept as ``r12_skew_schedule.rst``
 figures and every scheduled pin passed) and the hand-off manifest as
 ``r12_handoff_manifest.tsv``.
 
+Mutants by run
+==============
+
+The release runs' ``mutants/mutants.csv`` names the first run that failed on
+each caught mutant. The channel's own bench caught 28 of 30 and 17 of 20;
+``relock_next`` came first on 22 of them, ``full_scale`` on 5, ``lock`` on 4,
+``table_reset`` on 6, ``impulse`` on 3 and ``table``, ``gaps``, ``marker``
+and ``relock`` on the rest. ``table_error`` stuck at 0 (0) fails ``table``,
+and the two mutants of the hold logic in this draw (9 and 104, in
+``reset_retime``) fail ``table_reset``. Such changes cannot be seen through
+the top, whose register file refuses the accesses that show them. In the top's draw the chained runs
+caught five:
+
+.. code-block:: text
+
+   17 all      delay_sweep, then mu_ramp       u_channel0.u_farrow.u_sample_gate enable inverted
+   29 all      delay_sweep, then mu_ramp       a carry bit of u_channel3.u_mixer stuck at 1
+   30 all      marker, then boundary_target    '!at_boundary' stuck at 1 in g_carrier[1].repeated
+   95 control  delay_sweep, then mu_ramp       u_channel2.u_control.lock_age[0] stuck at 1
+   101 control marker, then boundary_target    period_marker inverted as out_mu's load condition
+
 Before and after
 ================
 
@@ -175,6 +196,7 @@ Channel setup, slow corner                 +0.366 ns           +0.059 ns
 Top IR drop, fed at the straps' ends       0.467% (5.61 mV)    0.512% (6.14 mV)
 Top's own power (total less 4 channels)    28.7 mW             30.1 mW
 Channel mutants at a release               25 of 30            28 of 30
+Channel power, top-level bench workload    32.2 mW             27.5 mW
 Top cell area                              343,326 um2         361,191 um2
 =========================================  ==================  ==================
 
@@ -196,7 +218,29 @@ The channel's power is now taken on its own bench's workload run (2,000
 samples with a delay of 10.25 samples and a +5 MHz NCO, one carrier at full
 rate), where r10 took it from channel 0 inside the top-level bench. The two
 figures (32.2 and 40.5 mW) are therefore not comparable, and the top's total
-counts each channel at its own run's figure.
+counts each channel at its own run's figure. To compare like with like,
+sign-off's power check was run once more on r12's channel with the earlier
+bench setting (the top-level bench's workload run, channel 0), in a scratch
+checkout and not as part of the release: 27.51 mW, against 32.19 mW in r10
+and 27.2 mW in r07. The Farrow's clock gates, open only while the channel's
+reset clear is low, recovered the 5 mW that the first random-start fix had
+cost.
+
+=========================================  ========  ========  ========
+Channel power, top-level bench workload    r07       r10       r12
+=========================================  ========  ========  ========
+Typical corner, channel 0                  27.2 mW   32.2 mW   27.5 mW
+=========================================  ========  ========  ========
+
+After the release
+=================
+
+Two top-level bench runs were extended after commit 4d60a81, from the answer
+to the surviving mutants (bench and cases only). On commit 6ff31db, CI's
+``signoff run signoff/mcc_top.toml --only lock,design,bench,mutants,coverage``
+caught 28 of 30 and 16 of 20 top mutants, with 6 and 7 left in the draw over
+all modules and 92, 97, 106 and 107 in control logic (see the design review,
+*Survivors of the current draw*).
 
 What was not run or is open
 ===========================

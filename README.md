@@ -36,8 +36,9 @@ within 0.04 ps of sign-off's slacks. The list of open items,
 
 Commits after the release change the bench and documents only. Two top-level
 bench runs were extended after it (`latency` and `loop` with `loop_pause`),
-so the top-level bench catches two more mutants than in r12 (see the design
-review, *Survivors of the current draw*). The layout is that of release 1.0.
+so the top-level bench catches 28 of 30 and 16 of 20 mutants, two more
+than in r12 (CI on commit 6ff31db; see the design review, *Survivors
+of the current draw*). The layout is that of release 1.0.
 
 RTL freeze: the RTL was frozen at commit 64b31c3. Since then five changes
 were made, each with its reason in its commit: the Farrow's clock gates open
@@ -79,9 +80,10 @@ runs read the variant `r12_eco` of both levels.
 Closed with release 1.0: both levels pass at the release bars with the
 channel's own bench as its design's bench; every level, mode and corner has
 at least +0.040 ns of hold slack at sign-off and in the flat check; the
-marker interval boundary, the per-period `mu` bench run and the Farrow
-clock gates' power each have a run; the hand-off set and its check run in
-`make signoff`.
+marker interval boundary and the per-period `mu` changes each have a
+bench run; the channel takes 27.5 mW on the top-level bench's workload again
+(32.2 mW in r10), with the Farrow's clock gates open only during its reset;
+the hand-off set and its check run in `make signoff`.
 
 Open, and listed in the integration notes and the design review: scan
 capture is not a signed-off mode; `clk_core` and `clk_cfg` must be balanced
