@@ -7,7 +7,7 @@ SIGNOFF ?= signoff
 
 help:
 	@echo "targets: cases model-test bench ci channel-place channel-final top-place top-final check-floorplan signoff handoff check-handoff block-picture"
-	@echo "own checks: check-scan check-xprop check-static (check-flat-timing check-clocks check-floorplan-routed check-hold-share), skew-schedule"
+	@echo "own checks: check-scan check-xprop check-static (check-flat-timing check-clocks check-floorplan-routed check-hold-share), skew-schedule, check-antenna"
 
 include flow/flow.mk
 include checks/sim.mk
@@ -65,6 +65,7 @@ signoff:
 	$(MAKE) check-scan check-xprop check-static CHANNEL_VARIANT=$(SIGNED) TOP_VARIANT=$(SIGNED) RUN=$(VARIANT) \
 	  SIGNOFF_CHANNEL_OUT=$(abspath $(SIGNOFF_OUT))/mcc_channel SIGNOFF_TOP_OUT=$(abspath $(SIGNOFF_OUT))/mcc_top || status=1; \
 	$(MAKE) handoff check-handoff VARIANT=$(VARIANT) SIGNOFF_OUT=$(SIGNOFF_OUT) SKEW_SCHEDULE_REQUIRED=1 || status=1; \
+	$(MAKE) check-antenna || status=1; \
 	wait $$channel_release || status=1; \
 	cat $(SIGNOFF_OUT)/mcc_channel_release.log; \
 	wait $$top_release || status=1; \

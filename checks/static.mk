@@ -132,3 +132,21 @@ check-hold-share:
 	STATIC_BUILD=$(STATIC_BUILD) CHANNEL_ROUTED_DB=$(CHANNEL_ROUTED_DB) TOP_ROUTED_DB=$(TOP_ROUTED_DB) \
 	  HOLD_SHARE_LIMIT=$(HOLD_SHARE_LIMIT) \
 	  $(STATIC_OPENROAD) $(STATIC_SCRIPTS)/hold_share.tcl 2>&1 | tee $(STATIC_BUILD)/hold_share.log
+
+# Antennas in the top's GDS with the four channels merged, by the kit's deck
+# with a diode counted only by its own area
+ANTENNA_BUILD ?= $(STATIC_PROJECT)/build/checks/antenna
+ANTENNA_GDS ?= $(STATIC_PROJECT)/build/handoff/mcc_top/mcc_top.gds
+ANTENNA_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_THREADS ?= 4
+
+.PHONY: check-antenna
+check-antenna:
+	rm -rf $(ANTENNA_BUILD)
+	mkdir -p $(ANTENNA_BUILD)
+	@test -f $(ANTENNA_GDS) || { echo "FAIL antenna: no GDS $(ANTENNA_GDS)"; exit 1; }
+	$(PYTHON) $(STATIC_SCRIPTS)/antenna_strict.py deck --source $(ANTENNA_DECK) --output $(ANTENNA_BUILD)/strict.drc
+	timeout $(STATIC_TIMEOUT) klayout -b -r $(ANTENNA_BUILD)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) \
+	  -rd topcell=mcc_top -rd report=$(ANTENNA_BUILD)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	  > $(ANTENNA_BUILD)/antenna.log 2>&1 || { tail -5 $(ANTENNA_BUILD)/antenna.log; echo "FAIL antenna: KLayout stopped"; exit 1; }
+	$(PYTHON) $(STATIC_SCRIPTS)/antenna_strict.py report --report $(ANTENNA_BUILD)/antenna.lyrdb --log $(ANTENNA_BUILD)/antenna.log

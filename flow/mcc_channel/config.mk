@@ -75,7 +75,7 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/channel_cts.tcl
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/channel_global_route.tcl
 
 # Setup repair margin. In r07 the path from the NCO's cosine register into the
 # mixer's product tree met +0.067 ns with global-route parasitics and missed by
