@@ -1,6 +1,6 @@
-==========================
+===========================
 Turracher-MCC design review
-==========================
+===========================
 
 The plan was reviewed against the customer's requirements before design work
 by reviewers with no part in it, who worked concrete cases through it. Each
@@ -364,6 +364,18 @@ that it is not lost, with its state.
      - Every bench run that checks the loop by value sets ``KP`` to 0, so the
        proportional product is not compared with the model.
      - open; listed
+   * - Antenna ratio at the SRAM inputs
+     - Sign-off's antenna check and ``check_antennas`` passed r12, but the
+       kit's antenna deck with a diode counted only by its own area flagged
+       three nets into SRAM inputs in every channel (one into
+       ``u_delay_line/u_ram_low``, two into ``u_nco/u_table``), at
+       cumulative ratios of 247.3, 203.1 and 207.4 against 200.
+     - fixed by the flow: the channel puts a diode beside each SRAM input
+       that a logic cell drives before global routing (164 diodes), and
+       ``make check-antenna`` runs the stricter deck on the top's GDS in
+       ``make signoff``. It lists r12's 30 markers, and in r13 the channels
+       are clean. One net at the top, into ``u_estimator/_07352_``, reads
+       200.1 in r13 and is open
    * - Input hold at the channel ports before the SDC follows the tree
      - In a probe run through the stock clock-tree step, the channel's input
        registers (``u_delay_line/hold_data``) missed hold by up to 0.82 ns,

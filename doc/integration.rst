@@ -13,12 +13,13 @@ for the chip's side of the sample port, such as the strict tag rotation and
 frame markers of one carrier at least 16 samples apart.
 
 These notes give what the chip must provide and what it receives. Figures
-are from release 1.0 (commit 4d60a81), built and signed off at both levels
-by run r12, and from its databases (variant ``r12_eco``).
+are from run r13 (commit 4ac6bdf), which signed off both levels whole and
+at the release bars, and from its databases (variant ``r13_eco``). Release
+1.0 waits on the antenna item under *Open items*.
 
-.. figure:: ../runs/r12_block_gds.png
+.. figure:: ../runs/r13_block_gds.png
 
-   The block from the top's GDS with the four channels merged, run r12.
+   The block from the top's GDS with the four channels merged, run r13.
    SRAMs are drawn as blue boxes and the TopMetal2 straps as outlines.
 
 Clocks
@@ -95,7 +96,7 @@ Pins
 All 231 signal pins are on the outline, 0.2 um wide and 1.0 um deep. Bit 0
 of every bus lies at the west end of a north or south group and at the south
 end of a west or east group. The counts and positions below were read from
-the top's LEF of run r12, and the routed database gives the same 231 pins
+the top's LEF of run r13, and the routed database gives the same 231 pins
 plus VDD and VSS.
 
 =====  ======  ====  =========================  ===========================
@@ -190,10 +191,10 @@ The 3% static drop allowed per rail is shared between the levels, because
 their drops add.
 
 ===============  =====  ==============================
-Level            Share  Run r12, worst rail
+Level            Share  Run r13, worst rail
 ===============  =====  ==============================
-``mcc_top``      1.0%   0.512% (``VDD``, 6.14 mV)
-``mcc_channel``  2.0%   0.141% (``VDD``, 1.69 mV)
+``mcc_top``      1.0%   0.509% (``VDD``, 6.11 mV)
+``mcc_channel``  2.0%   0.141% (``VDD``, 1.70 mV)
 ===============  =====  ==============================
 
 The top's analysis feeds each ``VDD`` and ``VSS`` strap only at its west
@@ -201,9 +202,9 @@ and east ends, 50 points a net, as the chip will, so the drop along the
 straps is in its figure. The channel's analysis holds its TopMetal1 supply
 pins ideal, and the drop from the top's grid down to them is the top's. The
 chip's own drop up to the block's edges is not in these figures. Sign-off in
-run r12 estimates 192.0 mW at the typical corner on the top-level bench's
+run r13 estimates 192.3 mW at the typical corner on the top-level bench's
 workload run, with each channel counted at its own bench's workload figure
-(40.49 mW).
+(40.50 mW).
 
 Port budgets
 ============
@@ -231,19 +232,19 @@ composite output
 ``scan_mode`` and ``scan_en`` are constant in each signed-off mode and are
 not timed. The resets are covered under *Resets*.
 
-The arrival at the block's registers, in run r12:
+The arrival at the block's registers, in run r13:
 
 ============  =====  ========  ========  ========
 Clock         Mode   Slow      Typical   Fast
 ============  =====  ========  ========  ========
-``clk_core``  func   2.854 ns  1.811 ns  1.241 ns
-``clk_cfg``   func   2.866 ns  1.799 ns  1.222 ns
-``scan_clk``  shift  3.929 ns  2.406 ns  1.570 ns
+``clk_core``  func   2.831 ns  1.795 ns  1.226 ns
+``clk_cfg``   func   2.902 ns  1.820 ns  1.235 ns
+``scan_clk``  shift  3.934 ns  2.408 ns  1.570 ns
 ============  =====  ========  ========  ========
 
-For example, with the r12 figures a sample-port input must reach its pin
-within 6.854 ns of the ``clk_core`` edge at the pin (2.854 + 4.0) at the slow
-corner, and it must not change before 1.241 ns after that edge at the fast
+For example, with the r13 figures a sample-port input must reach its pin
+within 6.831 ns of the ``clk_core`` edge at the pin (2.831 + 4.0) at the slow
+corner, and it must not change before 1.226 ns after that edge at the fast
 corner. The stand-alone SDC of the hand-off set carries these numbers. The chip's timing through the Liberty views checks each path in
 full, and the budgets show how much of each cycle the block leaves to the
 chip.
@@ -264,7 +265,7 @@ Chain bits          Registers                       Chains  Flops each
 19                  top, ``clk_cfg``                1       267
 ==================  ==============================  ======  ==========
 
-The lengths are from the scan stitching of run r12 at both levels, and r12's
+The lengths are from the scan stitching of run r13 at both levels, and r13's
 scan shift check on the final netlists found the same lengths and flushed a
 pattern through every chain. A load or unload takes 1,113 ``scan_clk``
 cycles, set by the top's two core chains, which is 44.5 us at 25 MHz.
@@ -313,29 +314,33 @@ Manifest       n/a     n/a                  the list of files in the hand-off
 
 The top's sign-off timed the channels through their Liberty views, as the
 chip will time the top. The project's flat check timed setup and hold across
-the hierarchy in both modes at the slow and fast corners, and in run r12 its
-worst slacks were +0.065 ns (setup, func), +0.074 ns (hold, func),
-+5.065 ns (setup, shift) and +0.040 ns (hold, shift).
+the hierarchy in both modes at the slow and fast corners, and in run r13 its
+worst slacks were +0.055 ns (setup, func), +0.051 ns (hold, func),
++5.176 ns (setup, shift) and +0.025 ns (hold, shift).
 
-The set of release 1.0 has 31 files, listed with their sizes and checksums in
-the run record's manifest (``runs/r12_handoff_manifest.tsv``). In run r12,
+The set of run r13 has 31 files, listed with their sizes and checksums in
+the run record's manifest (``runs/r13_handoff_manifest.tsv``). In run r13,
 ``make check-handoff`` read every level, mode and corner of it in a fresh
 OpenSTA session, from the netlists, the SPEF and the stand-alone SDC. It
 found no unmatched constraint name, no unannotated net with a load and no
 Liberty view without the arcs of the others, and every worst setup and hold
-slack was within 0.04 ps of sign-off's.
+slack was within 0.05 ps of sign-off's.
 
 The kit's extraction rules are nominal only, so sign-off takes the slow and
 fast corners' capacitance as the nominal times 1.12 and 0.88. The kit has
 fast data for the SRAM only at 1.32 V and -55 C, and the flow's fast corner
 of the channel uses it.
 
-Some checks were left to the chip. Sign-off in run r12 checked neither metal
+Some checks were left to the chip. Sign-off in run r13 checked neither metal
 density nor the kit's extra DRC rules at either level, and it checked each
 level with the one below as a black box (the SRAMs in the channel, the
 channels in the top). Neither LEF carries antenna data, so a chip-level
 antenna check sees no gate area behind the block's inputs, and the top's own
-check could not cover the channel inputs for the same reason. The power
+check could not cover the channel inputs for the same reason. The top puts a
+diode beside each channel input and beside each gate that a channel output
+drives, the channel one beside each SRAM input. In run r13 the kit's
+antenna deck, with a diode counted only by its own area, found no marker in
+the channels and one net over the limit at the top (see *Open items*). The power
 figure comes from a zero-delay simulation, so glitch power is left out.
 
 Open items
@@ -344,6 +349,11 @@ Open items
 =======================================  ===================================================
 Item                                     State
 =======================================  ===================================================
+Antenna ratio of one net at the top      The kit's antenna deck, with a diode counted only
+                                         by its own area, reads 200.1 against 200 on the
+                                         net into ``u_estimator/_07352_`` in the spine (run
+                                         r13). Sign-off's check and the kit's deck pass it.
+                                         A diode on that net is due before release 1.0.
 ``clk_core`` and ``clk_cfg`` at the      The block was signed off with both pins at the
 pins                                     same arrival. No allowance for a difference has
                                          been derived, so the chip must balance them.
@@ -360,4 +370,4 @@ Metal density and extra DRC rules        Not run at either level.
 
 The bench and scan items are described in the *Turracher-MCC design
 review*, section *Known weaknesses*, and the figures of these notes in the
-run record *r12: release 1.0, make signoff*.
+run record *r13: SRAM antenna diodes, make signoff*.

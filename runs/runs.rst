@@ -38,5 +38,7 @@ r10   mcc_top      HB1 19  sign-off    +0.196    0.0        +0.004  0         0 
 r11   mcc_channel  HB1 19  sign-off    +0.059    0.0        +0.048  0         0      as r12, PASS but record
 r11   mcc_top      HB1 19  global rt.  -0.481    -46.9      n/a     0         n/a    stopped, interval check
 r12   mcc_channel  HB1 19  sign-off    +0.059    0.0        +0.048  0         0      462,708 um2, 52.2% routed, PASS
-r12   mcc_top      HB1 19  sign-off    +0.133    0.0        +0.043  0         0      361,191 um2, PASS, release 1.0
+r12   mcc_top      HB1 19  sign-off    +0.133    0.0        +0.043  0         0      361,191 um2, PASS, antennas open
+r13   mcc_channel  HB1 19  sign-off    +0.166    0.0        +0.049  0         0      463,601 um2, 52.2% routed, PASS
+r13   mcc_top      HB1 19  sign-off    +0.055    0.0        +0.027  0         0      361,541 um2, PASS, release 1.0
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================

@@ -1,13 +1,16 @@
-===================================
-r12: release 1.0, make signoff
-===================================
+============================================
+r12: release candidate, make signoff
+============================================
 
 ``make signoff VARIANT=r12`` ran on a clean clone of commit 4d60a81 with an
 empty ``build/``, on 8 threads a flow step. It built both levels to GDS,
 passed each through the ECO stage, signed both off whole and under
 ``--release``, ran the project's own checks and built and checked the
 hand-off set. It took 1 hour 20 minutes (12:29:36 to 13:49:13, exit status
-0). This is release 1.0.
+0). It was meant as release 1.0, but the kit's antenna deck in a stricter
+form, run afterwards on its GDS, found three nets into SRAM inputs over the
+limit in every channel (see *Antennas* below), and run r13 followed with
+diodes at the SRAM inputs.
 
 ================================  ========  ===========================================
 Step                              Minutes   Result
@@ -232,8 +235,8 @@ Channel power, top-level bench workload    r07       r10       r12
 Typical corner, channel 0                  27.2 mW   32.2 mW   27.5 mW
 =========================================  ========  ========  ========
 
-After the release
-=================
+After this run
+==============
 
 Two top-level bench runs were extended after commit 4d60a81, from the answer
 to the surviving mutants (bench and cases only). On commit 6ff31db, CI's
@@ -241,6 +244,29 @@ to the surviving mutants (bench and cases only). On commit 6ff31db, CI's
 caught 28 of 30 and 16 of 20 top mutants, with 6 and 7 left in the draw over
 all modules and 92, 97, 106 and 107 in control logic (see the design review,
 *Survivors of the current draw*).
+
+Antennas
+========
+
+Sign-off's antenna check passed at both levels. The kit's antenna deck, with
+a diode counted only by its own area, was then run on the hand-off GDS of
+the top with the channels merged (14 minutes on 4 threads). It flagged three
+nets in the channel cell, so in all four copies, each gate pair reported at
+every layer from Metal3 up:
+
+.. code-block:: text
+
+   marker: Ant.b_Metal3 in mcc_channel at (545.545, 797.93), cumulative ratio 224.4
+   marker: Ant.b_Metal3 in mcc_channel at (859.995, 187.245), cumulative ratio 203.1
+   marker: Ant.b_Metal3 in mcc_channel at (916.195, 187.245), cumulative ratio 207.4
+   marker: Ant.b_Metal4 in mcc_channel at (545.545, 797.93), cumulative ratio 247.3
+   ...
+   FAIL antenna: 30 markers of the stricter deck
+
+The gates lie inside ``u_delay_line/u_ram_low`` (near ``A_ADDR[6]``) and
+``u_nco/u_table`` (near ``A_DIN[4]`` and ``A_DIN[9]`` and their byte-mask
+nets). ``make check-antenna`` (commit 4ac6bdf) gave the lines above on this
+GDS.
 
 What was not run or is open
 ===========================
