@@ -49,9 +49,8 @@ Verdicts
 steps repaired setup by resizing drivers: in the channel the Farrow path
 from ``u_control/phase``, at the top the AXI read path from
 ``s_axil_araddr[14]`` into ``u_regfile/s_axil_rdata[24]`` (-0.503 ns in
-sign-off's slack run before the ECO). The top's ECO stopped at +0.0315 ns,
-short of its 0.05 ns target, when no larger drive was left to try, and
-sign-off then read +0.055 ns.
+sign-off's slack run before the ECO). The top's ECO reached +0.0315 ns,
+short of its 0.05 ns target, and sign-off then read +0.055 ns.
 
 Worst paths
 ===========
