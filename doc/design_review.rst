@@ -327,7 +327,10 @@ that it is not lost, with its state.
        low. Side-by-side simulations of the unchanged and the mutated RTL
        with random legal inputs (200,000 cycles a run at the channel,
        400,000 at the top, in a scratch area and not part of the project)
-       showed no other difference
+       showed no other difference. The top's 100 (a frame marker also raised
+       in phase 3) was caught by CI on commits 6ff31db and 7f4892d but
+       survived r13's release run with the same RTL and bench; the cause of
+       the difference is not known
    * - AXI read decode in one ``clk_cfg`` cycle
      - The read address goes from the pins through the register file's
        decode to ``s_axil_rdata`` in the 9.3 ns that the 6.5 ns input budget
