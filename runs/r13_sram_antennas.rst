@@ -196,8 +196,10 @@ The channel is clean under the stricter deck: the diodes removed all three
 nets into SRAM inputs. The one net left is at the top, into both gates of
 ``u_estimator/_07352_`` (``sg13g2_mux2_1``, the load multiplexer of
 ``marker_mu[48]``) in the spine, 0.05% over the limit. Sign-off's antenna
-check and the kit's own deck pass it. The net is ``u_estimator/net3068``,
-a fanout branch of the select of the ``marker_mu`` load multiplexers.
+check and the kit's own deck pass it. Two marked gates in one ``mux2``
+point to its select, net ``u_estimator/net3068``, a fanout branch of the
+select of the ``marker_mu`` load multiplexers (inferred from the cell, not
+traced in the layout).
 OpenROAD's ``check_antennas -verbose`` reads at most 62.6 for the pin
 ``u_estimator/_07352_/S`` and 163.7 for any pin of the net, so a ratio
 margin on the flow's antenna repair would not single it out. The next step
