@@ -32,9 +32,13 @@ ci:
 # whole and at the release bars, the project's own checks and the hand-off
 # set. Each routed level goes through the ECO stage (variant VARIANT_eco), and
 # the top is built on the channel's. A release run reads the figures that the
-# whole run of its level has just recorded, so it starts after that one. A
-# failing step after the flow doesn't stop the later ones; the target fails at
-# the end.
+# whole run of its level has just recorded, so it starts after that one. At
+# most 14 threads run at once: the mutant proofs have a CPU-time budget, and
+# in r13 the top's release run, sharing the machine with the own checks,
+# left a mutant undecided that its whole run had set aside. The antenna check
+# reads the top's routed GDS, which the hand-off copies after comparing it
+# with the channel's. A failing step after the flow doesn't stop the later
+# ones; the target fails at the end.
 VARIANT ?= base
 SIGNOFF_OUT ?= build/signoff
 SIGNED = $(VARIANT)_eco
@@ -59,17 +63,17 @@ signoff:
 	channel_release=$$!; \
 	$(SIGNOFF) run signoff/mcc_top.toml $(TOP_SIGNOFF_VARS) -j 8 --record \
 	  --out $(SIGNOFF_OUT)/mcc_top || status=1; \
-	$(SIGNOFF) run signoff/mcc_top.toml $(TOP_SIGNOFF_VARS) -j 6 --release \
+	wait $$channel_release || status=1; \
+	cat $(SIGNOFF_OUT)/mcc_channel_release.log; \
+	$(SIGNOFF) run signoff/mcc_top.toml $(TOP_SIGNOFF_VARS) -j 8 --release \
 	  --out $(SIGNOFF_OUT)/mcc_top_release > $(SIGNOFF_OUT)/mcc_top_release.log 2>&1 & \
 	top_release=$$!; \
+	$(MAKE) check-antenna ANTENNA_GDS=$(TOP_FINAL)/6_final.gds || status=1; \
+	wait $$top_release || status=1; \
+	cat $(SIGNOFF_OUT)/mcc_top_release.log; \
 	$(MAKE) check-scan check-xprop check-static CHANNEL_VARIANT=$(SIGNED) TOP_VARIANT=$(SIGNED) RUN=$(VARIANT) \
 	  SIGNOFF_CHANNEL_OUT=$(abspath $(SIGNOFF_OUT))/mcc_channel SIGNOFF_TOP_OUT=$(abspath $(SIGNOFF_OUT))/mcc_top || status=1; \
 	$(MAKE) handoff check-handoff VARIANT=$(VARIANT) SIGNOFF_OUT=$(SIGNOFF_OUT) SKEW_SCHEDULE_REQUIRED=1 || status=1; \
-	$(MAKE) check-antenna || status=1; \
-	wait $$channel_release || status=1; \
-	cat $(SIGNOFF_OUT)/mcc_channel_release.log; \
-	wait $$top_release || status=1; \
-	cat $(SIGNOFF_OUT)/mcc_top_release.log; \
 	exit $$status
 
 # Views for chip integration, from the release databases and sign-off's

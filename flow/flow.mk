@@ -65,6 +65,39 @@ channel-eco:
 
 top-eco:
 	$(call level_eco,mcc_top,$(ORFS_TOP) CHANNEL_VARIANT=$(CHANNEL_VARIANT),$(TOP_VARIANT),-D channel=$(CHANNEL_RESULTS))
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-antenna-eco \
+	  TOP_VARIANT=$(TOP_VARIANT)_eco CHANNEL_VARIANT=$(CHANNEL_VARIANT)
+
+# Antenna ECO on the routed top, inside its ECO variant: the kit's antenna
+# deck, with a diode counted only by its own area and the limit lowered by
+# ANTENNA_ECO_MARGIN percent, runs on the top's GDS with the channels merged;
+# each gate it flags in the top gets a diode on its cell's signal inputs, the
+# changed nets are routed again, and the final report and GDS follow. With no
+# marker the routed top stays as it is. check-antenna judges the result.
+ANTENNA_ECO_MARGIN ?= 10
+ANTENNA_ECO_THREADS ?= 8
+ANTENNA_ECO_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+ANTENNA_ECO_BUILD = $(FLOW_BUILD)/mcc_top/antenna_eco/$(TOP_VARIANT)
+ANTENNA_ECO_TIMEOUT ?= 60m
+.PHONY: top-antenna-eco top-antenna-markers
+top-antenna-markers:
+	rm -rf $(ANTENNA_ECO_BUILD)
+	mkdir -p $(ANTENNA_ECO_BUILD)
+	python3 $(FLOW_PROJECT)/checks/static/antenna_strict.py deck --source $(ANTENNA_ECO_DECK) \
+	  --output $(ANTENNA_ECO_BUILD)/strict.drc --margin $(ANTENNA_ECO_MARGIN)
+	timeout $(ANTENNA_ECO_TIMEOUT) klayout -b -r $(ANTENNA_ECO_BUILD)/strict.drc -rd input=$(TOP_RESULTS)/6_final.gds \
+	  -rd topcell=mcc_top -rd report=$(ANTENNA_ECO_BUILD)/antenna.lyrdb -rd threads=$(ANTENNA_ECO_THREADS) \
+	  > $(ANTENNA_ECO_BUILD)/antenna.log 2>&1 || { tail -5 $(ANTENNA_ECO_BUILD)/antenna.log; echo "antenna eco: KLayout stopped"; exit 1; }
+	python3 $(FLOW_PROJECT)/checks/static/antenna_strict.py markers --report $(ANTENNA_ECO_BUILD)/antenna.lyrdb \
+	  --log $(ANTENNA_ECO_BUILD)/antenna.log --cell mcc_top --output $(ANTENNA_ECO_BUILD)/markers.txt
+
+top-antenna-eco: top-antenna-markers
+	@if [ ! -s $(ANTENNA_ECO_BUILD)/markers.txt ]; then echo "antenna eco: no gate flagged in the top, nothing to do"; exit 0; fi; \
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_VARIANT) CHANNEL_VARIANT=$(CHANNEL_VARIANT) run \
+	  RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/antenna_eco.tcl RUN_LOG_NAME_STEM=6_antenna_eco \
+	  ANTENNA_MARKERS=$(ANTENNA_ECO_BUILD)/markers.txt && \
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc && \
+	$(ORFS_TOP) FLOW_VARIANT=$(TOP_VARIANT) CHANNEL_VARIANT=$(CHANNEL_VARIANT) do-6_report do-gds
 
 # Views of the channel, one corner to a session. CI takes them from the
 # placed channel, the full flow from the routed one.

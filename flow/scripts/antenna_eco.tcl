@@ -1,0 +1,117 @@
+# Antenna ECO on a routed level, from the stricter deck's markers
+# OpenROAD's antenna check reads each metal layer on its own, with a driver's
+# diffusion counted, while the kit's deck adds the layers up. With a diode
+# counted only by its own area, that deck flagged a top net of r13 at 200.1
+# against 200 where check_antennas read 62.6 at the gate. So the stricter deck
+# runs on the routed level's GDS, and this step puts a diode beside each
+# flagged gate, on each signal input of its cell, then routes the changed nets
+# again. Reads 6_final.odb and .sdc of the ECO variant and the marker list
+# ANTENNA_MARKERS (x1 y1 x2 y2 ratio in um a line), writes 6_1_fill.odb and
+# .sdc there, so that the flow's final report and GDS steps follow.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set diode [[ord::get_db] findMaster sg13g2_antennanp]
+if {$diode eq "NULL"} {
+  error "antenna eco: no sg13g2_antennanp in the libraries"
+}
+
+set source [open $::env(ANTENNA_MARKERS)]
+set markers {}
+foreach line [split [read $source] \n] {
+  if {[string trim $line] eq ""} continue
+  if {[llength $line] != 5 || ![string is double -strict [lindex $line 0]]} {
+    error "antenna eco: unread line in $::env(ANTENNA_MARKERS): $line"
+  }
+  lappend markers $line
+}
+close $source
+puts "antenna eco: [llength $markers] flagged gate areas"
+
+# The standard cell under each marker's centre
+set flagged [dict create]
+foreach marker $markers {
+  lassign $marker x1 y1 x2 y2 ratio
+  set x [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
+  set y [expr {round(($y1 + $y2) / 2.0 * $dbu)}]
+  set found ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} continue
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      set found $inst
+      break
+    }
+  }
+  if {$found eq ""} {
+    error "antenna eco: no standard cell under the marker at ($x1, $y1), ratio $ratio"
+  }
+  dict set flagged [$found getName] $found
+  puts "antenna eco: marker at ($x1, $y1), ratio $ratio, on [$found getName] ([[$found getMaster] getName])"
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+source $::env(FLOW_PROJECT)/flow/scripts/global_route_layers.tcl
+global_route -start_incremental
+
+# A diode on each signal input net of each flagged cell, the clock aside
+set nets [dict create]
+set count 0
+dict for {name inst} $flagged {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm getSigType] eq "CLOCK"} continue
+    if {[dict exists $nets [$net getName]]} continue
+    dict set nets [$net getName] $net
+    set cell [odb::dbInst_create $block $diode "eco_antenna_[incr count]"]
+    set location [$inst getLocation]
+    $cell setLocation {*}$location
+    $cell setPlacementStatus PLACED
+    [$cell findITerm A] connect $net
+    puts "antenna eco: [$cell getName] on [$net getName] at [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+}
+global_connect
+
+# Only the diodes move in legalization
+set kept {}
+foreach inst [$block getInsts] {
+  if {[string match eco_antenna_* [$inst getName]]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+  }
+}
+detailed_placement
+foreach inst $kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "antenna eco: $count diodes, [dict size $nets] nets rerouted"
+
+global_route -end_incremental
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/6_antenna_eco_drc.rpt -verbose 1
+check_antennas -report_file $::env(REPORTS_DIR)/6_antenna_eco_antennas.log
+if {![design_is_routed]} {
+  error "antenna eco: the design has unrouted nets"
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
