@@ -328,9 +328,17 @@ that it is not lost, with its state.
        with random legal inputs (200,000 cycles a run at the channel,
        400,000 at the top, in a scratch area and not part of the project)
        showed no other difference. The top's 100 (a frame marker also raised
-       in phase 3) was caught by CI on commits 6ff31db and 7f4892d but
-       survived r13's release run with the same RTL and bench; the cause of
-       the difference is not known
+       in phase 3, where sign-off's proof finds a change only in SRAM pins
+       while idle or in reads that no output takes) was no survivor in CI on commits 6ff31db and 7f4892d,
+       and was set aside by sign-off in r13's whole run and in CI on commit
+       193df97, but survived r13's release run with
+       the same RTL and bench. Sign-off's proof for setting it aside has a
+       CPU-time budget of 33 s (``prlimit --cpu=33`` in its command file):
+       the whole run's proof ended in 23.0 s, while the release run's, which
+       shared the machine with the own checks and the other level's release
+       run, had reached the same point only at 27.8 s when the budget ran
+       out. ``make signoff`` has since run at most 14 threads at once, with
+       the top's release run beside the antenna check alone
    * - AXI read decode in one ``clk_cfg`` cycle
      - The read address goes from the pins through the register file's
        decode to ``s_axil_rdata`` in the 9.3 ns that the 6.5 ns input budget
