@@ -150,3 +150,52 @@ check-antenna:
 	  -rd topcell=mcc_top -rd report=$(ANTENNA_BUILD)/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
 	  > $(ANTENNA_BUILD)/antenna.log 2>&1 || { tail -5 $(ANTENNA_BUILD)/antenna.log; echo "FAIL antenna: KLayout stopped"; exit 1; }
 	$(PYTHON) $(STATIC_SCRIPTS)/antenna_strict.py report --report $(ANTENNA_BUILD)/antenna.lyrdb --log $(ANTENNA_BUILD)/antenna.log
+
+# Density of the hand-off GDS against the kit's density rules, for chip
+# integration: the block carries no fill, so this is a report and not a
+# sign-off item. It fails only when the deck can't run or its report can't
+# be read. DENSITY_RUN names the run in the report's title.
+DENSITY_BUILD ?= $(STATIC_PROJECT)/build/checks/density
+DENSITY_GDS ?= $(STATIC_PROJECT)/build/handoff/mcc_top/mcc_top.gds
+DENSITY_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+DENSITY_THREADS ?= 2
+DENSITY_RUN ?= $(notdir $(abspath $(DENSITY_GDS)))
+
+.PHONY: density-report
+density-report:
+	rm -rf $(DENSITY_BUILD)
+	mkdir -p $(DENSITY_BUILD)
+	@test -f $(DENSITY_GDS) || { echo "FAIL density: no GDS $(DENSITY_GDS)"; exit 1; }
+	timeout $(STATIC_TIMEOUT) klayout -b -r $(DENSITY_DECK) -rd input=$(abspath $(DENSITY_GDS)) \
+	  -rd topcell=mcc_top -rd report=$(DENSITY_BUILD)/density.lyrdb -rd threads=$(DENSITY_THREADS) \
+	  > $(DENSITY_BUILD)/density.log 2>&1 || { tail -5 $(DENSITY_BUILD)/density.log; echo "FAIL density: KLayout stopped"; exit 1; }
+	$(PYTHON) $(STATIC_SCRIPTS)/density_report.py --report $(DENSITY_BUILD)/density.lyrdb \
+	  --log $(DENSITY_BUILD)/density.log --output $(DENSITY_BUILD)/density.rst \
+	  --title "Density of the block's GDS, $(DENSITY_RUN)"
+
+# The kit's full DRC, main and extra rules (density aside), on one level's
+# hand-off GDS: DRC_EXTRA_LEVEL=mcc_channel or mcc_top. Sign-off leaves the
+# extra rules out, as at a release of over 10,000 cells, so this is a report
+# for chip integration, with each rule's markers and those inside the kit's
+# SRAMs. It fails only when the run can't end or its report can't be read.
+# The channel took 44 minutes, mostly on one thread.
+DRC_EXTRA_LEVEL ?= mcc_channel
+DRC_EXTRA_BUILD ?= $(STATIC_PROJECT)/build/checks/drc_extra/$(DRC_EXTRA_LEVEL)
+DRC_EXTRA_GDS ?= $(STATIC_PROJECT)/build/handoff/$(DRC_EXTRA_LEVEL)/$(DRC_EXTRA_LEVEL).gds
+DRC_EXTRA_RUN_DRC ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
+DRC_EXTRA_PARTS ?= 4
+DRC_EXTRA_TIMEOUT ?= 5h
+DRC_EXTRA_RUN ?= $(notdir $(abspath $(DRC_EXTRA_GDS)))
+
+.PHONY: drc-extra
+drc-extra:
+	rm -rf $(DRC_EXTRA_BUILD)
+	mkdir -p $(DRC_EXTRA_BUILD)
+	@test -f $(DRC_EXTRA_GDS) || { echo "FAIL drc-extra: no GDS $(DRC_EXTRA_GDS)"; exit 1; }
+	timeout $(DRC_EXTRA_TIMEOUT) $(KLAYOUT_PYTHON) $(DRC_EXTRA_RUN_DRC) --path=$(abspath $(DRC_EXTRA_GDS)) \
+	  --topcell=$(DRC_EXTRA_LEVEL) --mp=$(DRC_EXTRA_PARTS) --no_density --run_dir=$(DRC_EXTRA_BUILD)/run \
+	  > $(DRC_EXTRA_BUILD)/drc.log 2>&1; \
+	  status=$$?; if [ $$status -gt 1 ]; then tail -5 $(DRC_EXTRA_BUILD)/drc.log; echo "FAIL drc-extra: run_drc.py stopped ($$status)"; exit 1; fi
+	$(KLAYOUT_PYTHON) $(STATIC_SCRIPTS)/drc_extra_report.py --run-dir $(DRC_EXTRA_BUILD)/run \
+	  --log $(DRC_EXTRA_BUILD)/drc.log --gds $(DRC_EXTRA_GDS) --top $(DRC_EXTRA_LEVEL) \
+	  --output $(DRC_EXTRA_BUILD)/drc_extra.rst --title "Kit's full DRC of $(DRC_EXTRA_LEVEL), $(DRC_EXTRA_RUN)"

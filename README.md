@@ -168,10 +168,12 @@ CI (`.ci/run`) installs what these use and calls it.
 | `make channel-abstract`, `make top-abstract` | LEF and timing views, one corner a session |
 | `make signoff` | every level from a clean build to GDS through its ECO stage, sign-off of both levels whole and under `--release`, the own checks and the hand-off set with its check (`VARIANT=` names the build) |
 | `make handoff` | GDS (the top with the channels merged), LEF, Liberty per corner, netlists, SPEF per corner, stand-alone SDC per mode and corner, and the skew schedule of both levels into `build/handoff/`, with `MANIFEST.tsv` |
-| `make top-eco` | the same ECO on the routed top, into `TOP_VARIANT_eco` |
+| `make top-eco` | the same ECO on the routed top, into `TOP_VARIANT_eco`, followed by `make top-antenna-eco` |
+| `make top-antenna-eco` | the kit's antenna deck, a diode counted only by its own area and the limit lowered by 10%, on the routed top's GDS; a diode on each signal input of each flagged cell, the nets routed again, then the final report and GDS |
 | `make check-scan`, `make check-xprop`, `make check-static` | the project's own checks |
 | `make skew-schedule` | the skew schedule report, `build/checks/static/skew_schedule.rst` |
 | `make check-handoff` | the hand-off set in a fresh OpenSTA session against sign-off |
 | `make check-antenna` | the stricter antenna check of the hand-off GDS |
+| `make density-report` | the kit's density deck on the hand-off GDS: how far the block's own shapes are from each density rule, for the chip's fill (a report, not a sign-off item) |
 | `make block-picture` | the picture of the whole block from the top's GDS |
 | `make ci` | the CI checks |
