@@ -40,5 +40,7 @@ r11   mcc_top      HB1 19  global rt.  -0.481    -46.9      n/a     0         n/
 r12   mcc_channel  HB1 19  sign-off    +0.059    0.0        +0.048  0         0      462,708 um2, 52.2% routed, PASS
 r12   mcc_top      HB1 19  sign-off    +0.133    0.0        +0.043  0         0      361,191 um2, PASS, antennas open
 r13   mcc_channel  HB1 19  sign-off    +0.166    0.0        +0.049  0         0      463,601 um2, 52.2% routed, PASS
-r13   mcc_top      HB1 19  sign-off    +0.055    0.0        +0.027  0         0      361,541 um2, PASS, release 1.0
+r13   mcc_top      HB1 19  sign-off    +0.055    0.0        +0.027  0         0      361,541 um2, PASS, 1 antenna
+r14   mcc_channel  HB1 19  sign-off    +0.166    0.0        +0.049  0         0      463,601 um2, 52.2% routed, PASS
+r14   mcc_top      HB1 19  sign-off    +0.055    0.0        +0.026  0         0      361,682 um2, PASS, release 1.0
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================
