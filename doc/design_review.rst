@@ -338,7 +338,11 @@ that it is not lost, with its state.
        shared the machine with the own checks and the other level's release
        run, had reached the same point only at 27.8 s when the budget ran
        out. ``make signoff`` has since run at most 14 threads at once, with
-       the top's release run beside the antenna check alone
+       the top's release run beside the antenna check alone, and in r14
+       both of the top's runs set 100 aside. In the same way the channel's
+       NCO octant without reset (29) was left undecided at its proof's 20-s
+       CPU budget in r14's whole run, survived r13's release run, and was
+       proved equivalent in r14's release run and in r12's draw
    * - AXI read decode in one ``clk_cfg`` cycle
      - The read address goes from the pins through the register file's
        decode to ``s_axil_rdata`` in the 9.3 ns that the 6.5 ns input budget
@@ -385,8 +389,12 @@ that it is not lost, with its state.
        that a logic cell drives before global routing (164 diodes), and
        ``make check-antenna`` runs the stricter deck on the top's GDS in
        ``make signoff``. It lists r12's 30 markers, and in r13 the channels
-       are clean. One net at the top, into ``u_estimator/_07352_``, reads
-       200.1 in r13 and is open
+       are clean. One net at the top, into ``u_estimator/_07352_``, read
+       200.1 in r13, where OpenROAD's check, which reads each layer on its
+       own, read 62.6 at the gate. The top's ECO now ends with an antenna
+       step: the stricter deck with the limit lowered by 10% runs on the
+       routed top, and each flagged cell gets a diode on its signal inputs.
+       In r14 it put 26 diodes on 13 cells, and the deck found no marker
    * - Input hold at the channel ports before the SDC follows the tree
      - In a probe run through the stock clock-tree step, the channel's input
        registers (``u_delay_line/hold_data``) missed hold by up to 0.82 ns,

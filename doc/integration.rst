@@ -13,13 +13,13 @@ for the chip's side of the sample port, such as the strict tag rotation and
 frame markers of one carrier at least 16 samples apart.
 
 These notes give what the chip must provide and what it receives. Figures
-are from run r13 (commit 4ac6bdf), which signed off both levels whole and
-at the release bars, and from its databases (variant ``r13_eco``). Release
-1.0 waits on the antenna item under *Open items*.
+are from run r14, release 1.0 (commit 193df97), which signed off both levels
+whole and at the release bars, and from its databases (variant
+``r14_eco``).
 
-.. figure:: ../runs/r13_block_gds.png
+.. figure:: ../runs/r14_block_gds.png
 
-   The block from the top's GDS with the four channels merged, run r13.
+   The block from the top's GDS with the four channels merged, run r14.
    SRAMs are drawn as blue boxes and the TopMetal2 straps as outlines.
 
 Clocks
@@ -96,7 +96,7 @@ Pins
 All 231 signal pins are on the outline, 0.2 um wide and 1.0 um deep. Bit 0
 of every bus lies at the west end of a north or south group and at the south
 end of a west or east group. The counts and positions below were read from
-the top's LEF of run r13, and the routed database gives the same 231 pins
+the top's LEF of run r14, and the routed database gives the same 231 pins
 plus VDD and VSS.
 
 =====  ======  ====  =========================  ===========================
@@ -191,7 +191,7 @@ The 3% static drop allowed per rail is shared between the levels, because
 their drops add.
 
 ===============  =====  ==============================
-Level            Share  Run r13, worst rail
+Level            Share  Run r14, worst rail
 ===============  =====  ==============================
 ``mcc_top``      1.0%   0.509% (``VDD``, 6.11 mV)
 ``mcc_channel``  2.0%   0.141% (``VDD``, 1.70 mV)
@@ -202,7 +202,7 @@ and east ends, 50 points a net, as the chip will, so the drop along the
 straps is in its figure. The channel's analysis holds its TopMetal1 supply
 pins ideal, and the drop from the top's grid down to them is the top's. The
 chip's own drop up to the block's edges is not in these figures. Sign-off in
-run r13 estimates 192.3 mW at the typical corner on the top-level bench's
+run r14 estimates 192.3 mW at the typical corner on the top-level bench's
 workload run, with each channel counted at its own bench's workload figure
 (40.50 mW).
 
@@ -232,18 +232,18 @@ composite output
 ``scan_mode`` and ``scan_en`` are constant in each signed-off mode and are
 not timed. The resets are covered under *Resets*.
 
-The arrival at the block's registers, in run r13:
+The arrival at the block's registers, in run r14:
 
 ============  =====  ========  ========  ========
 Clock         Mode   Slow      Typical   Fast
 ============  =====  ========  ========  ========
-``clk_core``  func   2.831 ns  1.795 ns  1.226 ns
+``clk_core``  func   2.830 ns  1.795 ns  1.226 ns
 ``clk_cfg``   func   2.902 ns  1.820 ns  1.235 ns
-``scan_clk``  shift  3.934 ns  2.408 ns  1.570 ns
+``scan_clk``  shift  3.933 ns  2.407 ns  1.570 ns
 ============  =====  ========  ========  ========
 
-For example, with the r13 figures a sample-port input must reach its pin
-within 6.831 ns of the ``clk_core`` edge at the pin (2.831 + 4.0) at the slow
+For example, with the r14 figures a sample-port input must reach its pin
+within 6.830 ns of the ``clk_core`` edge at the pin (2.830 + 4.0) at the slow
 corner, and it must not change before 1.226 ns after that edge at the fast
 corner. The stand-alone SDC of the hand-off set carries these numbers. The chip's timing through the Liberty views checks each path in
 full, and the budgets show how much of each cycle the block leaves to the
@@ -265,7 +265,7 @@ Chain bits          Registers                       Chains  Flops each
 19                  top, ``clk_cfg``                1       267
 ==================  ==============================  ======  ==========
 
-The lengths are from the scan stitching of run r13 at both levels, and r13's
+The lengths are from the scan stitching of run r14 at both levels, and r14's
 scan shift check on the final netlists found the same lengths and flushed a
 pattern through every chain. A load or unload takes 1,113 ``scan_clk``
 cycles, set by the top's two core chains, which is 44.5 us at 25 MHz.
@@ -314,12 +314,12 @@ Manifest       n/a     n/a                  the list of files in the hand-off
 
 The top's sign-off timed the channels through their Liberty views, as the
 chip will time the top. The project's flat check timed setup and hold across
-the hierarchy in both modes at the slow and fast corners, and in run r13 its
-worst slacks were +0.055 ns (setup, func), +0.051 ns (hold, func),
+the hierarchy in both modes at the slow and fast corners, and in run r14 its
+worst slacks were +0.056 ns (setup, func), +0.052 ns (hold, func),
 +5.176 ns (setup, shift) and +0.025 ns (hold, shift).
 
-The set of run r13 has 31 files, listed with their sizes and checksums in
-the run record's manifest (``runs/r13_handoff_manifest.tsv``). In run r13,
+The set of run r14 has 31 files, listed with their sizes and checksums in
+the run record's manifest (``runs/r14_handoff_manifest.tsv``). In run r14,
 ``make check-handoff`` read every level, mode and corner of it in a fresh
 OpenSTA session, from the netlists, the SPEF and the stand-alone SDC. It
 found no unmatched constraint name, no unannotated net with a load and no
@@ -331,17 +331,48 @@ fast corners' capacitance as the nominal times 1.12 and 0.88. The kit has
 fast data for the SRAM only at 1.32 V and -55 C, and the flow's fast corner
 of the channel uses it.
 
-Some checks were left to the chip. Sign-off in run r13 checked neither metal
-density nor the kit's extra DRC rules at either level, and it checked each
+Some checks were left to the chip. Sign-off in run r14 left out the kit's
+extra DRC rules, as at a release of over 10,000 cells, and checked each
 level with the one below as a black box (the SRAMs in the channel, the
-channels in the top). Neither LEF carries antenna data, so a chip-level
-antenna check sees no gate area behind the block's inputs, and the top's own
-check could not cover the channel inputs for the same reason. The top puts a
-diode beside each channel input and beside each gate that a channel output
-drives, the channel one beside each SRAM input. In run r13 the kit's
-antenna deck, with a diode counted only by its own area, found no marker in
-the channels and one net over the limit at the top (see *Open items*). The power
-figure comes from a zero-delay simulation, so glitch power is left out.
+channels in the top). The kit's ``run_drc.py`` with its extra rules, density
+aside, was run on r14's GDS of each level by ``make drc-extra``
+(``runs/r14_drc_extra_channel.rst``, 44 minutes, and
+``runs/r14_drc_extra_top.rst``, 1 hour 49 minutes). At both levels its
+maximal rule set and 36 of its 37 rule tables found nothing, and the offgrid
+table found ``metal1_pin_Offgrid`` markers, 1,536 in the channel and 6,144
+in the top, all inside the kit's SRAM macros, whose Metal1 pin shapes lie
+off the 5 nm grid.
+
+The block carries no fill. The kit's density deck, run on r14's GDS by
+``make density-report`` (``runs/r14_density.rst``), finds the block's own
+shapes below every minimum density:
+
+=================  =====  =========================  ==================
+Layer              Limit  Block, global              Worst 800 um
+                                                     window (limit 25%)
+=================  =====  =========================  ==================
+Activ              35%    32.5%                      no marker
+Metal1             35%    26.0%                      23.2%
+Metal2             35%    12.5%                      6.8%
+Metal3             35%    15.7%                      9.7%
+Metal4             35%    11.7%                      2.1%
+Metal5             35%    6.7%                       2.7%
+TopMetal1          25%    6.9%                       no marker
+TopMetal2          25%    12.6%                      no marker
+=================  =====  =========================  ==================
+
+The chip's Activ, GatPoly and metal fill must therefore cover the block, and
+its own DRC must be run after that fill.
+
+Neither LEF carries antenna data, so a chip-level antenna check sees no gate
+area behind the block's inputs, and the top's own check could not cover the
+channel inputs for the same reason. The top puts a diode beside each channel
+input and beside each gate that a channel output drives, the channel one
+beside each SRAM input, and the top's ECO puts one on each input of every
+cell that the kit's antenna deck, with a diode counted only by its own area,
+flags at 180 or more (26 diodes in run r14). In run r14 that deck found no
+marker in the block's GDS. The power figure comes from a zero-delay
+simulation, so glitch power is left out.
 
 Open items
 ==========
@@ -349,11 +380,6 @@ Open items
 =======================================  ===================================================
 Item                                     State
 =======================================  ===================================================
-Antenna ratio of one net at the top      The kit's antenna deck, with a diode counted only
-                                         by its own area, reads 200.1 against 200 on the
-                                         net into ``u_estimator/_07352_`` in the spine (run
-                                         r13). Sign-off's check and the kit's deck pass it.
-                                         A diode on that net is due before release 1.0.
 ``clk_core`` and ``clk_cfg`` at the      The block was signed off with both pins at the
 pins                                     same arrival. No allowance for a difference has
                                          been derived, so the chip must balance them.
@@ -365,9 +391,13 @@ A table write met by a scan-mode reset   With ``scan_mode`` high and the clocks 
                                          lies outside functional use.
 The loop's proportional term             No bench run compares the product of ``KP`` with
                                          the model by value.
-Metal density and extra DRC rules        Not run at either level.
+Metal density                            The block carries no fill and is below every
+                                         minimum density of the kit (see above).
+Extra DRC rules                          Left out by sign-off. On r14's GDS of both levels
+                                         the kit's full run found only markers inside the
+                                         kit's SRAMs (see above).
 =======================================  ===================================================
 
 The bench and scan items are described in the *Turracher-MCC design
 review*, section *Known weaknesses*, and the figures of these notes in the
-run record *r13: SRAM antenna diodes, make signoff*.
+run record *r14: release 1.0, make signoff*.

@@ -223,6 +223,21 @@ What was not run or is open
 
 Sign-off leaves the kit's extra DRC rules out at either level, as at a
 release of over 10,000 cells, and each level treats the one below as a black
-box (SRAMs, channels). The block carries no metal or Activ fill. The power
-comes from a zero-delay simulation, so glitch power is left out. Scan capture
-is not a signed-off mode.
+box (SRAMs, channels). The power comes from a zero-delay simulation, so
+glitch power is left out. Scan capture is not a signed-off mode.
+
+After the run, two reports for chip integration read its GDS (commit
+fcf44c7 added them; they are not part of ``make signoff``):
+
+* ``make density-report`` ran the kit's density deck on the hand-off GDS
+  (``r14_density.rst``). The block carries no fill, and its own shapes are
+  below every minimum density: global Activ 32.5%, Metal1 26.0%, Metal2 to
+  Metal5 6.7 to 15.7% against 35%, TopMetal1 and TopMetal2 6.9 and 12.6%
+  against 25%. The chip's fill must cover the block.
+* ``make drc-extra`` ran the kit's ``run_drc.py`` with its extra rules,
+  density aside, on each level's GDS (``r14_drc_extra_channel.rst``, 44
+  minutes; ``r14_drc_extra_top.rst``, 1 hour 49 minutes). Its maximal rule
+  set and 36 of its 37 rule tables found nothing. The offgrid table found
+  1,536 ``metal1_pin_Offgrid`` markers in the channel and 6,144 in the top,
+  all inside the kit's SRAM macros, whose Metal1 pin shapes lie off the
+  5 nm grid.
