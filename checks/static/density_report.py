@@ -75,7 +75,7 @@ def main():
             description = descriptions[rule]
             limit = re.search(r"\[%\][^\d]*(\d+(?:\.\d+)?)", description).group(1)
             text = re.sub(r"^[\d.]+\s+\S+:\s*", "", description)
-            lines.append(f"{rule:<9}  {float(limit):>5.1f}%  {worst:>10.3f}%  {count:>7}  {text}")
+            lines.append(f"{rule:<9}  {float(limit):>5.1f}%  {worst:>11.3f}%  {count:>7}  {text}")
         lines.append("=========  ======  ============  =======  ==============================")
     args.output.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
