@@ -220,6 +220,87 @@ runs r06 and t06.
        and the tester holds ``scan_en`` for whole scan periods around it.
      - not checked (listed)
 
+Review of the composite back-off ECO
+====================================
+
+Release 1.1's change (``OUT_SHIFT``, made as an ECO on release 1.0's routed
+top) was reviewed in the same way before its patch was written, from the
+requirements, the interface specification and the ECO's written plan (the
+*Composite back-off ECO* document). The cases that came out sound were a write
+in mid-traffic, every shift at full scale, ties, both extreme sums, the 21-bit
+width of ``S + h``, bit-identity at ``OUT_SHIFT`` = 0, a clip in flight, each
+reset alone, and the cfg-to-core path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - Bits 24 and 25 of the read data get a new term. Reusing release
+       nets would hang it on the ``CONTROL`` decode, the 276 fF ``nand2_2``
+       and ``buf_1`` chain of the top's worst path (+0.055 ns), and any new
+       load on the ``s_axil_araddr`` input buffers slows the first stage of
+       that path. Sizing only new cells can't mend it.
+     - high
+     - The field stays at bits 25:24, as the change requires. No net
+       inside a changed module is reused: the read cone of bits 24 and 25
+       is a fresh copy with its own decode. Every release net that the new
+       cells read gets one tap buffer, on the net of its buffer tree with
+       room for a load nearest the new cells, so it gains exactly one load.
+       The ECO's configuration holds the top's setup slack as a goal.
+     - ECO sign-off, run r15 (slack, goals)
+   * - E2
+     - A new flop clocked from the nearest flop's leaf can land behind a
+       clock gate and stop loading; a reset pin left open lets a cfg reset
+       keep ``OUT_SHIFT`` set.
+     - medium
+     - A new flop's clock comes from a release flop on the same clock net of
+       the patched netlist, from the nearest leaf of that tree with room for
+       a load. Its reset pin is tied as synthesis ties it, and the cfg
+       flops' reset is synchronous, in their next state.
+     - ``equiv`` (clocks, resets, registers), bench cfg reset runs, r15
+   * - E3
+     - The routed top is filled, so new cells have no free site, and a sweep
+       of "cells driving nothing" would also take fill, taps and diodes.
+     - medium
+     - Fill is taken out before legalization and put back after it; the
+       frozen placement check leaves fill out (tried on release 1.0's top).
+       The sweep walks back from the replaced endpoints only and never takes
+       a register, macro, tap or diode.
+     - ECO sign-off ``frozen``, r15
+   * - E4
+     - The plan disagreed with itself on which chains take the new flops, and
+       the new scan hops were not repaired for hold in shift.
+     - medium
+     - Each new flop joins the chain of the release flop whose clock it
+       takes, right after it, with a buffer on the hop to the next flop. The
+       shift simulation measures every chain's length. Hold is repaired with
+       scan enable free, which times the hops, and sign-off checks shift.
+     - ``make check-scan``; sign-off hold in ``shift``, r15
+   * - E5
+     - Software written for release 1.0 that writes ones to unlisted
+       ``CONTROL`` bits now sets an 18 dB back-off, and ``ID`` can't tell the
+       releases apart.
+     - low
+     - ``ID`` stays, because every release 1.0 run must pass unchanged. The
+       interface specification says how software tells the releases apart
+       (a read-back of ``OUT_SHIFT``) and that unlisted bits are still
+       ignored.
+     - interface specification, *Composite back-off*
+
+Points the plan left open were settled in the specification: ``MUTE``,
+``OUT_SHIFT`` and the combiner's use of ``ENABLE`` take effect on the same
+composite sample, after the third ``clk_core`` edge after the ``CONTROL``
+write; a ``CONTROL`` write accepted while the core is held ends with OKAY and
+takes effect; the netlists are compared by function with each register named
+alike on both sides; ``equiv`` compares the routed top with the patched
+netlist, and ``rtl`` with the patched RTL.
+
 Known weaknesses
 ================
 
