@@ -8,6 +8,7 @@ SIGNOFF ?= signoff
 help:
 	@echo "targets: cases model-test bench ci channel-place channel-final top-place top-final check-floorplan signoff handoff check-handoff block-picture"
 	@echo "own checks: check-scan check-xprop check-static (check-flat-timing check-clocks check-floorplan-routed check-hold-share), skew-schedule, check-antenna"
+	@echo "release 1.1 ECO: eco-source eco-synth eco-cones top-functional-eco eco-top eco-except; release-1.0 signoff-1.0-top"
 
 include flow/flow.mk
 include flow/eco.mk

@@ -624,42 +624,36 @@ eco_legalize
 # New cells sized and buffered against the flow's corners; the release's
 # cells are left alone.
 estimate_parasitics -placement
-foreach name [dict keys $release_insts] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setDoNotTouch 1
-  }
-}
 # A net with any pin on a release cell is held too, because the resizer
 # can't buffer in front of a cell that it must not touch.
-set held_nets {}
-foreach net [$block getNets] {
-  set held [expr {![string match eco_* [$net getName]]}]
-  foreach iterm [$net getITerms] {
-    if {[dict exists $release_insts [[$iterm getInst] getName]]} {
-      set held 1
+proc eco_hold_release {held} {
+  set block [ord::get_db_block]
+  foreach name [dict keys $::release_insts] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch $held
     }
   }
-  if {$held} {
-    $net setDoNotTouch 1
-    lappend held_nets $net
+  foreach net [$block getNets] {
+    set release [expr {![string match eco_* [$net getName]]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $::release_insts [[$iterm getInst] getName]]} {
+        set release 1
+      }
+    }
+    if {$release} {
+      $net setDoNotTouch $held
+    }
   }
 }
+eco_hold_release 1
 set setup_before [worst_slack -max]
 set hold_before [worst_slack -min]
 puts "functional eco: placed, setup [format %.4f $setup_before] ns, hold [format %.4f $hold_before] ns (placement parasitics)"
 repair_design
 repair_timing -setup -setup_margin $::env(FUNCTIONAL_ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(FUNCTIONAL_ECO_HOLD_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
-foreach name [dict keys $release_insts] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setDoNotTouch 0
-  }
-}
-foreach net $held_nets {
-  $net setDoNotTouch 0
-}
+eco_hold_release 0
 eco_legalize
 check_placement -verbose
 
@@ -698,7 +692,24 @@ dict for {name net} $empty_nets {
   }
 }
 estimate_parasitics -global_routing
-puts "functional eco: after global route, setup [format %.4f [worst_slack -max]] ns, hold [format %.4f [worst_slack -min]] ns"
+set setup_routed [worst_slack -max]
+puts "functional eco: after global route, setup [format %.4f $setup_routed] ns, hold [format %.4f [worst_slack -min]] ns"
+
+# Setup again on the global route's parasitics, which read the new paths
+# within 10 ps of sign-off where placement's were 2 ns out, with the
+# release's cells and nets held again
+if {$setup_routed < $::env(FUNCTIONAL_ECO_SETUP_MARGIN)} {
+  report_checks -path_delay max -format end -group_path_count 10
+  global_route -start_incremental
+  eco_hold_release 1
+  repair_timing -setup -setup_margin $::env(FUNCTIONAL_ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+  eco_hold_release 0
+  eco_legalize
+  check_placement -verbose
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "functional eco: after the second repair, setup [format %.4f [worst_slack -max]] ns, hold [format %.4f [worst_slack -min]] ns"
+}
 
 set route_args [list -output_drc $report_dir/functional_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
