@@ -76,14 +76,18 @@ Module            Change
                   ``out_shift``
 ``mcc_top``       ``out_shift`` from the register file to the combiner
 ``combiner``      input ``out_shift``; two core registers carrying it beside the
-                  channel mask; rounding bias, arithmetic shift and saturation in
-                  the egress stage
+                  channel mask; the rounding bias added into the first pair sum,
+                  which grows to 20 bits; arithmetic shift and saturation in the
+                  egress stage
 ================  ================================================================
 
-The egress stage was ``pair0 + pair1``, saturation, register. It becomes
-``pair0 + pair1 + h``, a four-way shift, saturation, register, all in one
-``clk_core`` cycle, so latency (30 cycles) and throughput (one sample per
-cycle) stay as they are. No stage is added. The reference model and the
+The egress stage was ``pair0 + pair1``, saturation, register. The rounding
+bias ``h`` is added in the pair stage, into ``pair0``, from the shift that
+moves to the pair register with that sum, so the egress stage keeps its
+two-input add and gains only a four-way shift ahead of the saturation. With
+the bias in the egress cycle too, a trial missed setup by 2.26 ns (record
+*t15: trials of the composite back-off ECO*). Latency (30 cycles) and
+throughput (one sample per cycle) stay as they are, and no stage is added. The reference model and the
 interface specification change with the RTL. The change is kept as one patch
 in ``eco/``, applied by make to a copy of the checkout.
 
@@ -140,8 +144,9 @@ synthesized, placed or routed again as a whole, and the channel keeps release
 Timing
 ======
 
-Two paths change. The egress path gains the rounding add and the shift,
-inside one 8.14 ns cycle. The read path of ``s_axil_rdata[25:24]`` gains one
+Three paths change. The pair stage gains the bias as a third operand of
+its add, and the egress path the shift, each inside one 8.14 ns cycle. The
+read path of ``s_axil_rdata[25:24]`` gains one
 term. That path is the top's worst in release 1.0: +0.055 ns from
 ``s_axil_araddr[14]`` to the read-data register bit 24, through an address
 decode that drives 276 fF from a ``nand2_2`` at a 1.35 ns slew and a chain of
@@ -161,8 +166,9 @@ Scan
 
 Each new flop joins the chain of the release flop whose clock it takes, so
 the two cfg flops go into the top's ``clk_cfg`` chains (``scan_in[18]`` and
-``[19]``) and the four core flops into its ``clk_core`` chains (bits 16 and
-17), and no chain mixes clocks. The chains grow by the flops they take, and
+``[19]``) and the six core flops (the shift's four and the pair sum's new top
+bit of I and Q) into its ``clk_core`` chains (bits 16 and 17), and no chain
+mixes clocks. The chains grow by the flops they take, and
 the shift simulation measures every chain's length from the netlist, so it
 needs no table of lengths. The new hops are timed for hold in both modes.
 
