@@ -91,5 +91,6 @@ eco-top:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-synth
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-cones
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-functional-eco
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-antenna-eco TOP_VARIANT=$(ECO_VARIANT)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-antenna-eco TOP_VARIANT=$(ECO_VARIANT) \
+	  ANTENNA_ECO_PREFIX=eco_backoff_antenna_
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-abstract TOP_VARIANT=$(ECO_VARIANT)

@@ -79,6 +79,7 @@ ANTENNA_ECO_THREADS ?= 8
 ANTENNA_ECO_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 ANTENNA_ECO_BUILD = $(FLOW_BUILD)/mcc_top/antenna_eco/$(TOP_VARIANT)
 ANTENNA_ECO_TIMEOUT ?= 60m
+ANTENNA_ECO_PREFIX ?= eco_antenna_
 .PHONY: top-antenna-eco top-antenna-markers
 top-antenna-markers:
 	rm -rf $(ANTENNA_ECO_BUILD)
@@ -95,7 +96,7 @@ top-antenna-eco: top-antenna-markers
 	@if [ ! -s $(ANTENNA_ECO_BUILD)/markers.txt ]; then echo "antenna eco: no gate flagged in the top, nothing to do"; exit 0; fi; \
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_VARIANT) CHANNEL_VARIANT=$(CHANNEL_VARIANT) run \
 	  RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/antenna_eco.tcl RUN_LOG_NAME_STEM=6_antenna_eco \
-	  ANTENNA_MARKERS=$(ANTENNA_ECO_BUILD)/markers.txt && \
+	  ANTENNA_MARKERS=$(ANTENNA_ECO_BUILD)/markers.txt ANTENNA_ECO_PREFIX=$(ANTENNA_ECO_PREFIX) && \
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc && \
 	$(ORFS_TOP) FLOW_VARIANT=$(TOP_VARIANT) CHANNEL_VARIANT=$(CHANNEL_VARIANT) do-6_report do-gds
 

@@ -59,6 +59,9 @@ source $::env(FLOW_PROJECT)/flow/scripts/global_route_layers.tcl
 global_route -start_incremental
 
 # A diode on each signal input net of each flagged cell, the clock aside
+# ANTENNA_ECO_PREFIX names the diodes, so that a later ECO on a database
+# that already holds this step's diodes gives its own new names
+set prefix [expr {[info exists ::env(ANTENNA_ECO_PREFIX)] ? $::env(ANTENNA_ECO_PREFIX) : "eco_antenna_"}]
 set nets [dict create]
 set count 0
 dict for {name inst} $flagged {
@@ -68,7 +71,10 @@ dict for {name inst} $flagged {
     if {[$iterm getSigType] eq "CLOCK"} continue
     if {[dict exists $nets [$net getName]]} continue
     dict set nets [$net getName] $net
-    set cell [odb::dbInst_create $block $diode "eco_antenna_[incr count]"]
+    set cell [odb::dbInst_create $block $diode "${prefix}[incr count]"]
+    if {$cell eq "NULL"} {
+      error "antenna eco: ${prefix}$count is already in the database"
+    }
     set location [$inst getLocation]
     $cell setLocation {*}$location
     $cell setPlacementStatus PLACED
@@ -81,7 +87,7 @@ global_connect
 # Only the diodes move in legalization
 set kept {}
 foreach inst [$block getInsts] {
-  if {[string match eco_antenna_* [$inst getName]]} continue
+  if {[string match ${prefix}* [$inst getName]]} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend kept $inst
