@@ -35,7 +35,8 @@ ci:
 # whole and at the release bars, the project's own checks on the ECO's
 # database and the hand-off set. Each routed level goes through the timing
 # ECO stage (variant VARIANT_eco), the top is built on the channel's, and the
-# back-off ECO starts from that top (variant VARIANT_eco_backoff). A release
+# back-off ECO starts from that top (variant VARIANT_eco_backoff, then
+# VARIANT_eco_backoff_eco after its own timing ECO stage). A release
 # run reads the figures that the whole run of its level has just recorded, so
 # it starts after that one. At most 14 threads run at once: the mutant proofs
 # have a CPU-time budget, and in r13 the top's release run, sharing the
@@ -47,7 +48,7 @@ ci:
 VARIANT ?= base
 SIGNOFF_OUT ?= build/signoff
 SIGNED = $(VARIANT)_eco
-ECO_SIGNED = $(SIGNED)_backoff
+ECO_SIGNED = $(SIGNED)_backoff_eco
 CHANNEL_FINAL = build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/$(SIGNED)
 TOP_FINAL = build/flow/mcc_top/results/ihp-sg13g2/mcc_top/$(ECO_SIGNED)
 RELEASE_TOP_FINAL = build/flow/mcc_top/results/ihp-sg13g2/mcc_top/$(SIGNED)

@@ -85,12 +85,15 @@ eco-except-check:
 	  --config $(FLOW_PROJECT)/signoff/mcc_top_eco.toml
 
 # The whole ECO from release 1.0's routed top: patched copy, synthesis,
-# cones, the change, the antenna ECO on the result and the top's views
+# cones, the change, then the level's own timing ECO stage and antenna ECO
+# on the result (variant ECO_VARIANT_eco), and the top's views. In r16,
+# without the timing stage, the rerouting left flat shift hold at +0.018 ns;
+# its shift hold repair keeps 0.03 ns.
 eco-top:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-source
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-synth
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-cones
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-functional-eco
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-antenna-eco TOP_VARIANT=$(ECO_VARIANT) \
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco TOP_VARIANT=$(ECO_VARIANT) \
 	  ANTENNA_ECO_PREFIX=eco_backoff_antenna_
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-abstract TOP_VARIANT=$(ECO_VARIANT)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-abstract TOP_VARIANT=$(ECO_VARIANT)_eco

@@ -8,7 +8,7 @@ design = "build/eco/design.json"
 channel = "build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/base_eco"
 channel_report = "build/signoff/mcc_channel/report.json"
 release = "base_eco"
-variant = "base_eco_backoff"
+variant = "base_eco_backoff_eco"
 
 [files]
 synth = "build/flow/mcc_top/results/ihp-sg13g2/mcc_top/$variant/1_2_yosys.v"
