@@ -253,7 +253,7 @@ reset alone, and the cfg-to-core path.
        cells read gets one tap buffer, on the net of its buffer tree with
        room for a load nearest the new cells, so it gains exactly one load.
        The ECO's configuration holds the top's setup slack as a goal.
-     - ECO sign-off, run r15 (slack, goals)
+     - ECO sign-off, run r16 (slack, goals)
    * - E2
      - A new flop clocked from the nearest flop's leaf can land behind a
        clock gate and stop loading; a reset pin left open lets a cfg reset
@@ -263,7 +263,7 @@ reset alone, and the cfg-to-core path.
        the patched netlist, from the nearest leaf of that tree with room for
        a load. Its reset pin is tied as synthesis ties it, and the cfg
        flops' reset is synchronous, in their next state.
-     - ``equiv`` (clocks, resets, registers), bench cfg reset runs, r15
+     - ``equiv`` (clocks, resets, registers), bench cfg reset runs, r16
    * - E3
      - The routed top is filled, so new cells have no free site, and a sweep
        of "cells driving nothing" would also take fill, taps and diodes.
@@ -272,7 +272,7 @@ reset alone, and the cfg-to-core path.
        frozen placement check leaves fill out (tried on release 1.0's top).
        The sweep walks back from the replaced endpoints only and never takes
        a register, macro, tap or diode.
-     - ECO sign-off ``frozen``, r15
+     - ECO sign-off ``frozen``, r16
    * - E4
      - The plan disagreed with itself on which chains take the new flops, and
        the new scan hops were not repaired for hold in shift.
@@ -281,7 +281,7 @@ reset alone, and the cfg-to-core path.
        takes, right after it, with a buffer on the hop to the next flop. The
        shift simulation measures every chain's length. Hold is repaired with
        scan enable free, which times the hops, and sign-off checks shift.
-     - ``make check-scan``; sign-off hold in ``shift``, r15
+     - ``make check-scan``; sign-off hold in ``shift``, r16
    * - E5
      - Software written for release 1.0 that writes ones to unlisted
        ``CONTROL`` bits now sets an 18 dB back-off, and ``ID`` can't tell the

@@ -137,7 +137,8 @@ itself.
 7. Routes the changed nets incrementally, fills, and runs the flow's final
    report and GDS stages.
 
-The antenna ECO of release 1.0 then runs on the result. The top is not
+The level's own timing ECO stage and antenna ECO (``make top-eco``) then
+run on the result. The top is not
 synthesized, placed or routed again as a whole, and the channel keeps release
 1.0's GDS, LEF, Liberty and sign-off report.
 

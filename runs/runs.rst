@@ -43,4 +43,8 @@ r13   mcc_channel  HB1 19  sign-off    +0.166    0.0        +0.049  0         0 
 r13   mcc_top      HB1 19  sign-off    +0.055    0.0        +0.027  0         0      361,541 um2, PASS, 1 antenna
 r14   mcc_channel  HB1 19  sign-off    +0.166    0.0        +0.049  0         0      463,601 um2, 52.2% routed, PASS
 r14   mcc_top      HB1 19  sign-off    +0.055    0.0        +0.026  0         0      361,682 um2, PASS, release 1.0
+t15f  mcc_top      1.1     ECO trial   +0.062    0.0        +0.024  0         0      on r14's top, 6 trials, t15a -2.261
+r15   mcc_top      1.1     ECO         n/a       n/a        n/a     n/a       n/a    stopped, antenna diode names
+r16   mcc_channel  HB1 19  sign-off    +0.166    0.0        +0.049  0         0      463,601 um2, 52.2% routed, PASS
+r16   mcc_top      1.1     sign-off    +0.074    0.0        +0.024  0         0      368,915 um2, PASS, flat hold +0.018
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================

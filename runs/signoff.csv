@@ -39,3 +39,30 @@ mcc_top,setup_slack_ns,0.055509
 mcc_top,synth_cells,16246
 mcc_top,timed_endpoints,12411
 mcc_top,wire_length_um,1.65895e+06
+mcc_top_eco,bench_boundary_pulse_frames_differing,0
+mcc_top_eco,bench_boundary_target_frames_differing,0
+mcc_top_eco,bench_cycles,32972
+mcc_top_eco,bench_latency_cycles_carrier0,57
+mcc_top_eco,bench_latency_cycles_carrier1,57
+mcc_top_eco,bench_latency_cycles_carrier2,57
+mcc_top_eco,bench_latency_cycles_carrier3,57
+mcc_top_eco,bench_latency_excess_carrier0,30
+mcc_top_eco,bench_latency_excess_carrier1,30
+mcc_top_eco,bench_latency_excess_carrier2,30
+mcc_top_eco,bench_latency_excess_carrier3,30
+mcc_top_eco,bench_output_samples_per_cycle,1
+mcc_top_eco,bench_stream_end_ns,268163
+mcc_top_eco,bench_stream_start_ns,201041
+mcc_top_eco,cell_area_um2,368915
+mcc_top_eco,core_area_um2,5.68607e+06
+mcc_top_eco,die_area_um2,5.88416e+06
+mcc_top_eco,excepted_endpoints,2802
+mcc_top_eco,exceptions,12
+mcc_top_eco,hold_slack_ns,0.02433
+mcc_top_eco,max_delays_ns,64.414
+mcc_top_eco,period_ns,8.138
+mcc_top_eco,power_mw,192.53
+mcc_top_eco,setup_slack_ns,0.074047
+mcc_top_eco,synth_cells,16610
+mcc_top_eco,timed_endpoints,12444
+mcc_top_eco,wire_length_um,1.77586e+06

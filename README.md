@@ -11,20 +11,61 @@ proportional-integral loop steers each carrier's delay against the fronthaul
 time reference. The block is one top, `mcc_top`, holding four copies of one
 hardened partition, `mcc_channel`, with 12 SRAM macros in all.
 
-![The whole block from the top's GDS with the four channels merged, run r14 (SRAMs in blue)](runs/r14_block_gds.png)
+![The whole block from the top's GDS with the four channels merged, run r16 (SRAMs in blue)](runs/r16_block_gds.png)
 
-The design is **signed off, as release 1.0**. Run r14, `make signoff
-VARIANT=r14` on a clean clone of commit 193df97, rebuilt both levels to GDS,
-passed each through the ECO stage and the top through its antenna ECO, and
-gave SIGNOFF PASS for `mcc_channel` and for `mcc_top`, both whole and under
-`signoff run --release`. Every check of the project's own passed, the kit's
-antenna deck in its stricter form among them, and `make signoff` ended with
-exit status 0. `make handoff` built the views for chip integration, which
-`make check-handoff` read back within 0.05 ps of sign-off's slacks. The list
-of open items, `signoff/pending`, is empty. The run took 2 hours 11 minutes
-on 8 threads a flow step (record: `runs/r14_release_1_0.rst`).
+Release 1.1 adds a programmable back-off of the composite output,
+`OUT_SHIFT` in `CONTROL` bits 25:24, made as a functional ECO on release
+1.0's routed top. Run r16, `make signoff VARIANT=r16` on a clean clone of
+commit 6fb3759, rebuilt release 1.0's databases, ran the ECO on its routed
+top, and gave SIGNOFF PASS for `mcc_channel` and for the ECO's top
+(`signoff/mcc_top_eco.toml`), both whole and under `signoff run --release`.
+Every check of the project's own passed on the ECO's database, and `make
+check-handoff` read the new views back within 0.05 ps of sign-off. The run
+took 1 hour 33 minutes (record: `runs/r16_release_1_1.rst`).
+
+**Release 1.1 is not signed off**, for one missed margin. Release 1.1 must
+keep at least +0.020 ns of hold in every mode and corner, at both levels and
+flat. Flat shift-mode hold at the fast corner came out at +0.018 ns on one
+AXI input path (`s_axil_wdata[14]`), where release 1.0 had +0.025 ns; the
+flat check's own limit is 0, and sign-off of the top reads +0.024 ns. The
+item stands in `signoff/pending` with its cause. Its fix, the level's own
+timing ECO stage on the back-off top, is in `make eco-top` since r16; on
+r15's identical database it raised flat shift hold to +0.048 ns (record
+`runs/t17_eco_hold_repair.rst`), but no clean `make signoff` has run with
+it yet. Release 1.0 stays signed off.
+
+## Release 1.1
+
+| Item | Value |
+|---|---|
+| Release | 1.1: composite back-off (`OUT_SHIFT`), a functional ECO on release 1.0 |
+| Commit | 6fb3759 |
+| Run | r16, `make signoff VARIANT=r16 SIGNOFF_OUT=build/signoff/r16` on a clean clone, exit status 0 |
+| Databases | channel `r16_eco` (release 1.0's, rebuilt), top `r16_eco_backoff` (the ECO on release 1.0's top `r16_eco`) |
+| The change | `eco/out_shift.patch` (RTL, model, bench, specifications), applied by `make eco-source` to a copy in `build/eco/src`; the plan in the *Composite back-off ECO* document (`doc/eco_out_shift.rst`) |
+| Interface specification | release 1.1's is `build/eco/src/doc/interface.rst` after `make eco-source` (section *Composite back-off*); `doc/interface.rst` stays release 1.0's |
+| ECO | `make eco-top`: synthesis of the patched copy, `flow/scripts/eco_cones.py`, `flow/scripts/functional_eco.tcl`, the antenna ECO and the views (since r16 also the level's timing ECO stage ahead of the antenna ECO) |
+| Sign-off | `signoff/mcc_top_eco.toml` (same locked limits, `[frozen]` on release 1.0's top, the ECO's own goals); the channel's is release 1.0's |
+| Hand-off set | `build/handoff/`, listed with checksums in `runs/r16_handoff_manifest.tsv` |
+| Skew schedule | `runs/r16_skew_schedule.rst` |
+| Integration notes | `doc/integration.rst`, section *Release 1.1* |
+
+The ECO copied 1,303 cells of changed cones, 8 new flops and 8 ties from a
+synthesis of the patched RTL into the routed top, and removed the 829 cells
+of the old cones that then drove nothing. Sign-off's frozen check found
+1,577 cells added, 829 removed, none moved or resized, 3,203 nets rerouted,
+and ports, pins, pin order and outline unchanged. Its equivalence check
+proved the routed top equal to the patched netlist, and its `rtl` check
+passed against the patched RTL. Six trials on r14's top came first (record
+`runs/t15_eco_trials.rst`).
 
 ## Release 1.0
+
+Release 1.0 was signed off by run r14, `make signoff VARIANT=r14` on a clean
+clone of commit 193df97: SIGNOFF PASS for `mcc_channel` and `mcc_top`, both
+whole and under `--release`, every own check passed, in 2 hours 11 minutes
+(record: `runs/r14_release_1_0.rst`). `make release-1.0` still builds its
+databases, and `make signoff-1.0-top` signs off its own top from them.
 
 | Item | Value |
 |---|---|
@@ -37,9 +78,14 @@ on 8 threads a flow step (record: `runs/r14_release_1_0.rst`).
 | Sign-off figures | `runs/signoff.csv` (recorded by r14's whole runs) |
 | Integration notes | `doc/integration.rst` |
 
-Commits after 193df97 touch no RTL, bench, constraint, flow step or
-sign-off configuration: they add the run record, the density and full-DRC
-report targets for chip integration, and these documents. Between r13 and
+Commits after 193df97 up to 100ba78 touch no RTL, bench, constraint, flow
+step or sign-off configuration: they add the run record, the density and
+full-DRC report targets for chip integration, and these documents. Release
+1.1's commits add the ECO, its targets and its sign-off configuration, and
+change one script of release 1.0: the antenna ECO names its diodes by a
+prefix, so that the back-off ECO's own antenna step gives new names. With
+the prefix at its default the names are as before, and r16 rebuilt release
+1.0's top identical to r14's (the same routed DEF, by checksum). Between r13 and
 r14 the top's ECO gained its antenna step (26 diodes, on the inputs of the
 13 cells with a gate that the stricter deck puts at 180 or more), and `make
 signoff` stopped running more than 14 threads at once.
@@ -58,29 +104,45 @@ specification derives in its floorplan section.
 
 ## Targets and results
 
-Every figure is from run r14, release 1.0 (records in `runs/`). Its
-sign-off runs read the variant `r14_eco` of both levels.
+Every figure is from run r16, release 1.1 (records in `runs/`). Its
+sign-off runs read the variants `r16_eco` (the channel, release 1.0's
+database rebuilt) and `r16_eco_backoff` (the top after the back-off ECO).
+Release 1.0's figures, from run r14, are in `runs/r14_release_1_0.rst`.
 
-| Target | Limit | Result | Source in r14 |
+| Target | Limit | Result | Source in r16 |
 |---|---|---|---|
-| Throughput | 1 composite sample per cycle | 1.0 | top sign-off, bench `test=workload` |
-| Latency beyond delay and group delay | at most 31 cycles, equal for every carrier | 30, all four carriers | top sign-off, bench `test=latency` |
-| Setup, slow corner, 5% OCV | no violation | channel +0.166 ns, top +0.055 ns, flat +0.056 ns (func), +5.176 ns (shift) | sign-off; flat from `make check-flat-timing` |
-| Hold, every mode, slow and fast corners | no violation (at least +0.020 ns kept as margin) | channel +0.049 ns, top +0.026 ns (shift, fast), flat +0.052 ns (func, fast), +0.025 ns (shift, fast) | sign-off; `make check-flat-timing` |
+| Throughput | 1 composite sample per cycle | 1.0 | ECO top sign-off, bench `test=workload` |
+| Latency beyond delay and group delay | at most 31 cycles, equal for every carrier | 30, all four carriers | ECO top sign-off, bench `test=latency` |
+| Setup, slow corner, 5% OCV | no violation | channel +0.166 ns, top +0.074 ns, flat +0.074 ns (func), +5.043 ns (shift) | sign-off; flat from `make check-flat-timing` |
+| Hold, every mode, slow and fast corners | no violation, with at least +0.020 ns kept as margin | channel +0.049 ns, top +0.024 ns (shift, fast), flat +0.048 ns (func, fast), **+0.018 ns (shift, fast), under the margin** | sign-off; `make check-flat-timing` |
+| Read-back of `CONTROL` (release 1.0's worst path, +0.055 ns) | at least +0.055 ns | +0.159 ns at worst (`s_axil_araddr[4]` to `s_axil_rdata[27]`) | ECO top sign-off, `clk_cfg` group |
 | Partition utilization | 52% (routed) | 52.2% (limit band 50 to 54%) | `make check-floorplan-routed` |
 | Plain channels | at most 40 um | 37.80 um, both | `make check-floorplan-routed` |
-| Skew within a partition / across the block | 0.6 ns / 0.8 ns | 0.177 / 0.340 ns (slow), 0.081 / 0.102 ns (fast) | `make check-clocks` |
-| Insertion delay from partition pin / block root | 2.7 ns / 5.1 ns | 1.876 ns (from the top buffer at the pin, an upper bound) / 3.305 ns (`clk_core`, slow) | `make check-clocks` |
-| Partition clock pins matched | within 150 ps | 6 ps slow, 4 ps fast | `make check-clocks` |
+| Skew within a partition / across the block | 0.6 ns / 0.8 ns | 0.177 / 0.353 ns (slow), 0.081 / 0.106 ns (fast) | `make check-clocks` |
+| Insertion delay from partition pin / block root | 2.7 ns / 5.1 ns | 1.876 ns (from the top buffer at the pin, an upper bound) / 3.300 ns (`clk_core`, slow) | `make check-clocks` |
+| Partition clock pins matched | within 150 ps | 9 ps slow, 5 ps fast | `make check-clocks` |
 | Scheduled offsets | within 150 ps of plan | worst 99 ps (SRAM `A_CLK`, fast) | `make check-clocks`, skew schedule |
-| Hold buffers | under 8% of cell area per level | channel 0.37%, top 1.08% | `make check-hold-share` |
-| Static IR drop | 3% per rail (2% channel, 1% top) | channel 0.141%, top 0.509% with the straps fed at their west and east ends (192.3 mW with four channels) | sign-off |
-| Coverage | 90% lines and branches | channel 98.4% / 97.1%, top 98.6% / 97.9% | sign-off |
+| Hold buffers | under 8% of cell area per level | channel 0.37%, top 1.06% | `make check-hold-share` |
+| Static IR drop | 3% per rail (2% channel, 1% top) | channel 0.141%, top 0.522% with the straps fed at their west and east ends (192.5 mW with four channels) | sign-off |
+| Coverage | 90% lines and branches | channel 98.4% / 97.1%, top 98.6% / 98.0% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control logic | channel 28 / 17 (its own bench), top 28 / 16 | sign-off under `--release` |
-| Antennas, stricter deck | no marker | none, after the top's antenna ECO put 26 diodes on the inputs of 13 cells flagged at 180 or more | `make check-antenna` |
-| Cells | about 84,000 planned | 140,394 synthesized: 31,037 per channel, 16,246 at the top (HB1 19 taps, ABC buffers included) | sign-off |
+| Antennas, stricter deck | no marker | none, after the ECO's own antenna step put 4 diodes on 4 cells flagged at 180 or more | `make check-antenna` |
+| ECO: cells added, removed | at most 1,650 and 1,319 (from the patch's 1,319 cells) | 1,577 added, 829 removed | ECO top sign-off, `frozen` and goals |
+| ECO: release cells moved or resized | none | none | ECO top sign-off, `frozen` and goals |
+| ECO: nets rerouted | at most 3,957 | 3,203 | ECO top sign-off, `frozen` and goals |
+| Cells | about 84,000 planned | 140,758 synthesized: 31,037 per channel, 16,610 at the top (HB1 19 taps, ABC buffers included) | sign-off |
 
 ## What is closed and what is open
+
+Release 1.1 (r16): the back-off passes its bench runs against the patched
+model, written from the patched interface specification, and the ECO's top
+passes sign-off whole and at the release bars with release 1.0's limits.
+Open for 1.1: the flat shift-mode hold margin above (+0.018 ns against
++0.020 ns). Its fix, the level's own timing ECO stage on the back-off top,
+is in `make eco-top` and was tried on r15's database (t17), but has not run
+in a clean `make signoff`. The bench does not time a change of `ENABLE`
+mid-traffic against the model, because the model does not follow a
+channel's relock.
 
 Closed in r12 to r14: both levels pass at the release bars with the
 channel's own bench as its design's bench; every level, mode and corner has
@@ -127,6 +189,8 @@ and the failure for those added in the first full pass.
 | `make skew-schedule` | the skew schedule report for chip integration: every scheduled pin by name, planned against achieved offset at the slow and fast corner, per-level skew and insertion, hold-buffer share; fails on a pin outside 150 ps, a pin missing or extra against the RTL's registers | a 1 ps tolerance (18 figures); a wrong plan; a missing register |
 | `make check-antenna` | the kit's antenna deck with a diode counted only by its own area, on the top's GDS with the channels merged; fails on any marker, a deck edit that does not apply or a missing report | r12's GDS (30 markers, three nets into SRAM inputs in each channel) |
 | `make check-handoff` | the hand-off set read in a fresh OpenSTA session per level, mode and corner: no unmatched constraint name, no unannotated net, no Liberty view missing arcs, worst setup and hold within 5 ps of sign-off's | the top's typical view without the channel's arcs (before the top read the channel's typical view) |
+| `make eco-source` case comparison | every case file of release 1.0 written again, unchanged, by the patched model | a case file with one word changed |
+| `make eco-except-check` | the cells that the ECO removed are exactly those that `signoff/mcc_top_eco.toml` excepts from frozen placement | the configuration with one removed cell left out of its list |
 
 ## Required tools
 
@@ -147,8 +211,10 @@ lock,design,bench,mutants,coverage`, `signoff run signoff/mcc_channel.toml
 --only lock,design,bench` (the channel's own bench, twelve runs, is its
 design's bench), the channel through global placement with its own checks
 (unconstrained endpoints, constraints that match nothing, macro legality,
-unconnected supplies), the floorplan and scan rule check, and `signoff run
---early` on the placed channel and on the top's synthesized netlist.
+unconnected supplies), the floorplan and scan rule check, `signoff run
+--early` on the placed channel and on the top's synthesized netlist, and,
+on release 1.1's patched copy (`make eco-source`), `signoff run
+signoff/mcc_top_eco.toml --only lock,design,bench,mutants`.
 CI (`.ci/run`) installs what these use and calls it.
 
 ## Layout of the repository
@@ -161,6 +227,7 @@ CI (`.ci/run`) installs what these use and calls it.
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated vectors of the bench |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `eco/` | release 1.1's change, as a patch against release 1.0's RTL, model, bench and specifications |
 | `flow/` | ORFS configurations and the project's hooks |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `doc/` | specification, interface, design review, integration notes |
@@ -176,7 +243,7 @@ CI (`.ci/run`) installs what these use and calls it.
 | `make channel-final`, `make top-final` | the flow to GDS |
 | `make channel-eco` | timing ECO on the routed channel against sign-off's parasitics, into the variant `CHANNEL_VARIANT_eco` |
 | `make channel-abstract`, `make top-abstract` | LEF and timing views, one corner a session |
-| `make signoff` | every level from a clean build to GDS through its ECO stage, sign-off of both levels whole and under `--release`, the own checks and the hand-off set with its check (`VARIANT=` names the build) |
+| `make signoff` | release 1.0's levels from a clean build to GDS through their ECO stages, the back-off ECO on its top, sign-off of the channel and the ECO's top whole and under `--release`, the own checks and the hand-off set with its check (`VARIANT=` names the build) |
 | `make handoff` | GDS (the top with the channels merged), LEF, Liberty per corner, netlists, SPEF per corner, stand-alone SDC per mode and corner, and the skew schedule of both levels into `build/handoff/`, with `MANIFEST.tsv` |
 | `make top-eco` | the same ECO on the routed top, into `TOP_VARIANT_eco`, followed by `make top-antenna-eco` |
 | `make top-antenna-eco` | the kit's antenna deck, a diode counted only by its own area and the limit lowered by 10%, on the routed top's GDS; a diode on each signal input of each flagged cell, the nets routed again, then the final report and GDS |
@@ -187,4 +254,11 @@ CI (`.ci/run`) installs what these use and calls it.
 | `make density-report` | the kit's density deck on the hand-off GDS: how far the block's own shapes are from each density rule, for the chip's fill (a report, not a sign-off item) |
 | `make drc-extra` | the kit's full DRC, main and extra rules (density aside), on one level's hand-off GDS (`DRC_EXTRA_LEVEL=`): the markers of each rule and those inside the kit's SRAMs (a report, not a sign-off item) |
 | `make block-picture` | the picture of the whole block from the top's GDS |
+| `make release-1.0` | release 1.0's databases of both levels, through their ECO stages |
+| `make signoff-1.0-top` | sign-off of release 1.0's own top, whole and under `--release`, from those databases |
+| `make eco-source` | the patched copy of the checkout in `build/eco/src`, its cases and `build/eco/design.json` |
+| `make eco-synth`, `make eco-cones` | the patched top through the flow's synthesis; the changed cones and their cell count (`build/eco/cones.txt`) |
+| `make top-functional-eco` | the back-off ECO on release 1.0's routed top (`ECO_RELEASE=`), then the final report and GDS |
+| `make eco-top` | all of the above, then `make top-eco` on the result (the level's timing ECO stage and antenna ECO, variant `ECO_RELEASE_backoff_eco`) and the views of the ECO's top; r16 ran the antenna ECO alone there |
+| `make eco-except` | the `[frozen]` except list of the ECO's configuration, from the cells that the ECO removed |
 | `make ci` | the CI checks |
