@@ -13,7 +13,7 @@ for the chip's side of the sample port, such as the strict tag rotation and
 frame markers of one carrier at least 16 samples apart.
 
 These notes give what the chip must provide and what it receives. The
-current release is 1.1 (commit 6fb3759, run r16), and the section *Release
+current release is 1.1 (commit ee8af0b, run r17), and the section *Release
 1.1* gives what it changed. Figures elsewhere are from run r14, release 1.0
 (commit 193df97), which signed off both levels whole and at the release
 bars, and from its databases (variant ``r14_eco``), where release 1.1 left
@@ -37,7 +37,7 @@ releases apart by writing ``OUT_SHIFT`` and reading it back, because
 ``ID`` is unchanged.
 
 The change was made as an ECO on release 1.0's routed top, and nothing
-changes at the block's boundary. Sign-off's frozen check of run r16 found
+changes at the block's boundary. Sign-off's frozen check of run r17 found
 the ports, the pin shapes, the pin order and the outline unchanged, and no
 release 1.0 cell moved or changed size. The supplies, clocks, resets, port
 budgets and keep-outs below are release 1.0's. The channel is release 1.0's
@@ -49,33 +49,26 @@ The top's other views are new, because its netlist and routing changed
 inside the spine: the top's GDS, Liberty, netlist and SPEF, the stand-alone
 SDC of both levels (the same constraints, evaluated on the new databases)
 and the skew schedule.
-They come from run r16's databases (channel ``r16_eco``, top
-``r16_eco_backoff``) and are listed with their checksums in
-``runs/r16_handoff_manifest.tsv``. The figures that the ECO moved:
+They come from run r17's databases (channel ``r17_eco``, top
+``r17_eco_backoff_eco``) and are listed with their checksums in
+``runs/r17_handoff_manifest.tsv``. The figures that the ECO moved:
 
 ================================  ================  ================
-Figure                            Release 1.0, r14  Release 1.1, r16
+Figure                            Release 1.0, r14  Release 1.1, r17
 ================================  ================  ================
-Top setup, slow corner            +0.055 ns         +0.074 ns
-Top hold, worst (shift, fast)     +0.026 ns         +0.024 ns
-Flat setup (func, slow)           +0.056 ns         +0.074 ns
+Top setup, slow corner            +0.055 ns         +0.076 ns
+Top hold, worst (shift, fast)     +0.026 ns         +0.055 ns
+Flat setup (func, slow)           +0.056 ns         +0.076 ns
 Flat hold (func, fast)            +0.052 ns         +0.048 ns
-Flat hold (shift, fast)           +0.025 ns         +0.018 ns
-Read-back of ``CONTROL``, worst   +0.055 ns         +0.159 ns
+Flat hold (shift, fast)           +0.025 ns         +0.048 ns
+Read-back of ``CONTROL``, worst   +0.055 ns         +0.162 ns
 Top IR drop, worst rail           0.509%            0.522%
 Power, block                      192.3 mW          192.5 mW
-Top cell area                     361,682 um2       368,915 um2
+Top cell area                     361,682 um2       368,936 um2
 Scan chains 16 and 17 (flops)     1,113 each        1,117 and 1,115
 Scan chains 18 and 19 (flops)     266 and 267       266 and 269
 Diodes of the top's antenna ECOs  26                26 and 4 more
 ================================  ================  ================
-
-Release 1.1 is not signed off, for the flat shift-mode hold above: +0.018 ns
-against the +0.020 ns that every mode and corner must keep. The path runs
-from ``s_axil_wdata[14]`` to ``u_transfer/table_write_data[14]`` and is
-release 1.0's. For the chip this is 18 ps of hold margin left at that input
-in scan shift, with the port timed as in release 1.0 (16 ns input budget
-against the mean ``scan_clk`` arrival).
 
 Clocks
 ======

@@ -11,7 +11,9 @@ on the ECO's database, and built and checked the hand-off set. It took
 1 hour 33 minutes (02:54 to 04:27) and ended with exit status 0. Every sign-off run passed and
 every own check passed. One margin that release 1.1 must keep was missed:
 flat shift-mode hold at the fast corner is +0.018 ns, under +0.020 ns
-(below), so release 1.1 is not signed off.
+(below), so release 1.1 was not signed off by this run. Run r17, with the
+level's timing ECO stage added on the back-off top, kept every margin
+(record *r17: release 1.1, with the timing ECO stage*).
 
 An earlier clean run, r15 (commit f6e3995), stopped in the ECO's antenna
 step: the step named its diodes ``eco_antenna_N``, which release 1.0's own

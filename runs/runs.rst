@@ -47,4 +47,6 @@ t15f  mcc_top      1.1     ECO trial   +0.062    0.0        +0.024  0         0 
 r15   mcc_top      1.1     ECO         n/a       n/a        n/a     n/a       n/a    stopped, antenna diode names
 r16   mcc_channel  HB1 19  sign-off    +0.166    0.0        +0.049  0         0      463,601 um2, 52.2% routed, PASS
 r16   mcc_top      1.1     sign-off    +0.074    0.0        +0.024  0         0      368,915 um2, PASS, flat hold +0.018
+r17   mcc_channel  HB1 19  sign-off    +0.166    0.0        +0.049  0         0      463,601 um2, 52.2% routed, PASS
+r17   mcc_top      1.1     sign-off    +0.076    0.0        +0.055  0         0      368,936 um2, PASS, release 1.1
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================

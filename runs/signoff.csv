@@ -53,16 +53,16 @@ mcc_top_eco,bench_latency_excess_carrier3,30
 mcc_top_eco,bench_output_samples_per_cycle,1
 mcc_top_eco,bench_stream_end_ns,268163
 mcc_top_eco,bench_stream_start_ns,201041
-mcc_top_eco,cell_area_um2,368915
+mcc_top_eco,cell_area_um2,368936
 mcc_top_eco,core_area_um2,5.68607e+06
 mcc_top_eco,die_area_um2,5.88416e+06
 mcc_top_eco,excepted_endpoints,2802
 mcc_top_eco,exceptions,12
-mcc_top_eco,hold_slack_ns,0.02433
+mcc_top_eco,hold_slack_ns,0.054639
 mcc_top_eco,max_delays_ns,64.414
 mcc_top_eco,period_ns,8.138
-mcc_top_eco,power_mw,192.53
-mcc_top_eco,setup_slack_ns,0.074047
+mcc_top_eco,power_mw,192.529
+mcc_top_eco,setup_slack_ns,0.076442
 mcc_top_eco,synth_cells,16610
 mcc_top_eco,timed_endpoints,12444
-mcc_top_eco,wire_length_um,1.77586e+06
+mcc_top_eco,wire_length_um,1.77621e+06

@@ -11,49 +11,47 @@ proportional-integral loop steers each carrier's delay against the fronthaul
 time reference. The block is one top, `mcc_top`, holding four copies of one
 hardened partition, `mcc_channel`, with 12 SRAM macros in all.
 
-![The whole block from the top's GDS with the four channels merged, run r16 (SRAMs in blue)](runs/r16_block_gds.png)
+![The whole block from the top's GDS with the four channels merged, run r17 (SRAMs in blue)](runs/r17_block_gds.png)
 
-Release 1.1 adds a programmable back-off of the composite output,
-`OUT_SHIFT` in `CONTROL` bits 25:24, made as a functional ECO on release
-1.0's routed top. Run r16, `make signoff VARIANT=r16` on a clean clone of
-commit 6fb3759, rebuilt release 1.0's databases, ran the ECO on its routed
-top, and gave SIGNOFF PASS for `mcc_channel` and for the ECO's top
-(`signoff/mcc_top_eco.toml`), both whole and under `signoff run --release`.
-Every check of the project's own passed on the ECO's database, and `make
-check-handoff` read the new views back within 0.05 ps of sign-off. The run
-took 1 hour 33 minutes (record: `runs/r16_release_1_1.rst`).
+The design is **signed off, as release 1.1**. Release 1.1 adds a
+programmable back-off of the composite output, `OUT_SHIFT` in `CONTROL`
+bits 25:24, made as a functional ECO on release 1.0's routed top. Run r17,
+`make signoff VARIANT=r17` on a clean clone of commit ee8af0b, rebuilt
+release 1.0's databases, ran the ECO on its routed top, and gave SIGNOFF
+PASS for `mcc_channel` and for the ECO's top (`signoff/mcc_top_eco.toml`),
+both whole and under `signoff run --release`. Every check of the project's
+own passed on the ECO's database, every hold slack kept at least
++0.020 ns, and `make check-handoff` read the new views back within
+0.05 ps of sign-off. `signoff/pending` is empty. The run took
+1 hour 40 minutes (record: `runs/r17_release_1_1.rst`).
 
-**Release 1.1 is not signed off**, for one missed margin. Release 1.1 must
-keep at least +0.020 ns of hold in every mode and corner, at both levels and
-flat. Flat shift-mode hold at the fast corner came out at +0.018 ns on one
-AXI input path (`s_axil_wdata[14]`), where release 1.0 had +0.025 ns; the
-flat check's own limit is 0, and sign-off of the top reads +0.024 ns. The
-item stands in `signoff/pending` with its cause. Its fix, the level's own
-timing ECO stage on the back-off top, is in `make eco-top` since r16; on
-r15's identical database it raised flat shift hold to +0.048 ns (record
-`runs/t17_eco_hold_repair.rst`), but no clean `make signoff` has run with
-it yet. Release 1.0 stays signed off.
+The run before it, r16 (commit 6fb3759), passed every sign-off and own check
+but left flat shift-mode hold at +0.018 ns, under the +0.020 ns kept in every
+mode and corner (record: `runs/r16_release_1_1.rst`). r17 adds the level's
+own timing ECO stage on the back-off top, whose shift-mode hold repair added
+one buffer.
 
 ## Release 1.1
 
 | Item | Value |
 |---|---|
 | Release | 1.1: composite back-off (`OUT_SHIFT`), a functional ECO on release 1.0 |
-| Commit | 6fb3759 |
-| Run | r16, `make signoff VARIANT=r16 SIGNOFF_OUT=build/signoff/r16` on a clean clone, exit status 0 |
-| Databases | channel `r16_eco` (release 1.0's, rebuilt), top `r16_eco_backoff` (the ECO on release 1.0's top `r16_eco`) |
+| Commit | ee8af0b |
+| Run | r17, `make signoff VARIANT=r17 SIGNOFF_OUT=build/signoff/r17` on a clean clone, exit status 0 |
+| Databases | channel `r17_eco` (release 1.0's, rebuilt), top `r17_eco_backoff_eco` (the ECO on release 1.0's top `r17_eco`, then its timing ECO stage) |
 | The change | `eco/out_shift.patch` (RTL, model, bench, specifications), applied by `make eco-source` to a copy in `build/eco/src`; the plan in the *Composite back-off ECO* document (`doc/eco_out_shift.rst`) |
 | Interface specification | release 1.1's is `build/eco/src/doc/interface.rst` after `make eco-source` (section *Composite back-off*); `doc/interface.rst` stays release 1.0's |
-| ECO | `make eco-top`: synthesis of the patched copy, `flow/scripts/eco_cones.py`, `flow/scripts/functional_eco.tcl`, the antenna ECO and the views (since r16 also the level's timing ECO stage ahead of the antenna ECO) |
+| ECO | `make eco-top`: synthesis of the patched copy, `flow/scripts/eco_cones.py`, `flow/scripts/functional_eco.tcl`, the level's timing ECO stage and antenna ECO, and the views |
 | Sign-off | `signoff/mcc_top_eco.toml` (same locked limits, `[frozen]` on release 1.0's top, the ECO's own goals); the channel's is release 1.0's |
-| Hand-off set | `build/handoff/`, listed with checksums in `runs/r16_handoff_manifest.tsv` |
-| Skew schedule | `runs/r16_skew_schedule.rst` |
+| Hand-off set | `build/handoff/`, listed with checksums in `runs/r17_handoff_manifest.tsv` |
+| Skew schedule | `runs/r17_skew_schedule.rst` |
 | Integration notes | `doc/integration.rst`, section *Release 1.1* |
 
 The ECO copied 1,303 cells of changed cones, 8 new flops and 8 ties from a
 synthesis of the patched RTL into the routed top, and removed the 829 cells
-of the old cones that then drove nothing. Sign-off's frozen check found
-1,577 cells added, 829 removed, none moved or resized, 3,203 nets rerouted,
+of the old cones that then drove nothing; the timing ECO stage added one
+hold buffer and the antenna step 4 diodes. Sign-off's frozen check found
+1,578 cells added, 829 removed, none moved or resized, 3,212 nets rerouted,
 and ports, pins, pin order and outline unchanged. Its equivalence check
 proved the routed top equal to the patched netlist, and its `rtl` check
 passed against the patched RTL. Six trials on r14's top came first (record
@@ -84,8 +82,8 @@ full-DRC report targets for chip integration, and these documents. Release
 1.1's commits add the ECO, its targets and its sign-off configuration, and
 change one script of release 1.0: the antenna ECO names its diodes by a
 prefix, so that the back-off ECO's own antenna step gives new names. With
-the prefix at its default the names are as before, and r16 rebuilt release
-1.0's top identical to r14's (the same routed DEF, by checksum). Between r13 and
+the prefix at its default the names are as before, and r17 rebuilt release
+1.0's top identical to r14's (the same routed DEF, by checksum), as r16 did. Between r13 and
 r14 the top's ECO gained its antenna step (26 diodes, on the inputs of the
 13 cells with a gate that the stricter deck puts at 180 or more), and `make
 signoff` stopped running more than 14 threads at once.
@@ -104,21 +102,22 @@ specification derives in its floorplan section.
 
 ## Targets and results
 
-Every figure is from run r16, release 1.1 (records in `runs/`). Its
-sign-off runs read the variants `r16_eco` (the channel, release 1.0's
-database rebuilt) and `r16_eco_backoff` (the top after the back-off ECO).
+Every figure is from run r17, release 1.1 (records in `runs/`). Its
+sign-off runs read the variants `r17_eco` (the channel, release 1.0's
+database rebuilt) and `r17_eco_backoff_eco` (the top after the back-off ECO
+and its timing ECO stage).
 Release 1.0's figures, from run r14, are in `runs/r14_release_1_0.rst`.
 
-| Target | Limit | Result | Source in r16 |
+| Target | Limit | Result | Source in r17 |
 |---|---|---|---|
 | Throughput | 1 composite sample per cycle | 1.0 | ECO top sign-off, bench `test=workload` |
 | Latency beyond delay and group delay | at most 31 cycles, equal for every carrier | 30, all four carriers | ECO top sign-off, bench `test=latency` |
-| Setup, slow corner, 5% OCV | no violation | channel +0.166 ns, top +0.074 ns, flat +0.074 ns (func), +5.043 ns (shift) | sign-off; flat from `make check-flat-timing` |
-| Hold, every mode, slow and fast corners | no violation, with at least +0.020 ns kept as margin | channel +0.049 ns, top +0.024 ns (shift, fast), flat +0.048 ns (func, fast), **+0.018 ns (shift, fast), under the margin** | sign-off; `make check-flat-timing` |
-| Read-back of `CONTROL` (release 1.0's worst path, +0.055 ns) | at least +0.055 ns | +0.159 ns at worst (`s_axil_araddr[4]` to `s_axil_rdata[27]`) | ECO top sign-off, `clk_cfg` group |
+| Setup, slow corner, 5% OCV | no violation | channel +0.166 ns, top +0.076 ns, flat +0.076 ns (func), +5.034 ns (shift) | sign-off; flat from `make check-flat-timing` |
+| Hold, every mode, slow and fast corners | no violation, with at least +0.020 ns kept as margin | channel +0.049 ns, top +0.055 ns (func and shift, fast), flat +0.048 ns (func, fast), +0.048 ns (shift, fast) | sign-off; `make check-flat-timing` |
+| Read-back of `CONTROL` (release 1.0's worst path, +0.055 ns) | at least +0.055 ns | +0.162 ns at worst (`s_axil_araddr[4]` to `s_axil_rdata[27]`) | ECO top sign-off, `clk_cfg` group |
 | Partition utilization | 52% (routed) | 52.2% (limit band 50 to 54%) | `make check-floorplan-routed` |
 | Plain channels | at most 40 um | 37.80 um, both | `make check-floorplan-routed` |
-| Skew within a partition / across the block | 0.6 ns / 0.8 ns | 0.177 / 0.353 ns (slow), 0.081 / 0.106 ns (fast) | `make check-clocks` |
+| Skew within a partition / across the block | 0.6 ns / 0.8 ns | 0.177 / 0.354 ns (slow), 0.081 / 0.107 ns (fast) | `make check-clocks` |
 | Insertion delay from partition pin / block root | 2.7 ns / 5.1 ns | 1.876 ns (from the top buffer at the pin, an upper bound) / 3.300 ns (`clk_core`, slow) | `make check-clocks` |
 | Partition clock pins matched | within 150 ps | 9 ps slow, 5 ps fast | `make check-clocks` |
 | Scheduled offsets | within 150 ps of plan | worst 99 ps (SRAM `A_CLK`, fast) | `make check-clocks`, skew schedule |
@@ -127,22 +126,18 @@ Release 1.0's figures, from run r14, are in `runs/r14_release_1_0.rst`.
 | Coverage | 90% lines and branches | channel 98.4% / 97.1%, top 98.6% / 98.0% | sign-off |
 | Mutants | 26 of 30, 14 of 20 in control logic | channel 28 / 17 (its own bench), top 28 / 16 | sign-off under `--release` |
 | Antennas, stricter deck | no marker | none, after the ECO's own antenna step put 4 diodes on 4 cells flagged at 180 or more | `make check-antenna` |
-| ECO: cells added, removed | at most 1,650 and 1,319 (from the patch's 1,319 cells) | 1,577 added, 829 removed | ECO top sign-off, `frozen` and goals |
+| ECO: cells added, removed | at most 1,650 and 1,319 (from the patch's 1,319 cells) | 1,578 added, 829 removed | ECO top sign-off, `frozen` and goals |
 | ECO: release cells moved or resized | none | none | ECO top sign-off, `frozen` and goals |
-| ECO: nets rerouted | at most 3,957 | 3,203 | ECO top sign-off, `frozen` and goals |
+| ECO: nets rerouted | at most 3,957 | 3,212 | ECO top sign-off, `frozen` and goals |
 | Cells | about 84,000 planned | 140,758 synthesized: 31,037 per channel, 16,610 at the top (HB1 19 taps, ABC buffers included) | sign-off |
 
 ## What is closed and what is open
 
-Release 1.1 (r16): the back-off passes its bench runs against the patched
+Release 1.1 (r17): the back-off passes its bench runs against the patched
 model, written from the patched interface specification, and the ECO's top
-passes sign-off whole and at the release bars with release 1.0's limits.
-Open for 1.1: the flat shift-mode hold margin above (+0.018 ns against
-+0.020 ns). Its fix, the level's own timing ECO stage on the back-off top,
-is in `make eco-top` and was tried on r15's database (t17), but has not run
-in a clean `make signoff`. The bench does not time a change of `ENABLE`
-mid-traffic against the model, because the model does not follow a
-channel's relock.
+passes sign-off whole and at the release bars with release 1.0's limits and
+margins. The bench does not time a change of `ENABLE` mid-traffic against
+the model, because the model does not follow a channel's relock.
 
 Closed in r12 to r14: both levels pass at the release bars with the
 channel's own bench as its design's bench; every level, mode and corner has
@@ -259,6 +254,6 @@ CI (`.ci/run`) installs what these use and calls it.
 | `make eco-source` | the patched copy of the checkout in `build/eco/src`, its cases and `build/eco/design.json` |
 | `make eco-synth`, `make eco-cones` | the patched top through the flow's synthesis; the changed cones and their cell count (`build/eco/cones.txt`) |
 | `make top-functional-eco` | the back-off ECO on release 1.0's routed top (`ECO_RELEASE=`), then the final report and GDS |
-| `make eco-top` | all of the above, then `make top-eco` on the result (the level's timing ECO stage and antenna ECO, variant `ECO_RELEASE_backoff_eco`) and the views of the ECO's top; r16 ran the antenna ECO alone there |
+| `make eco-top` | all of the above, then `make top-eco` on the result (the level's timing ECO stage and antenna ECO, variant `ECO_RELEASE_backoff_eco`) and the views of the ECO's top |
 | `make eco-except` | the `[frozen]` except list of the ECO's configuration, from the cells that the ECO removed |
 | `make ci` | the CI checks |
