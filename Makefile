@@ -8,7 +8,7 @@ SIGNOFF ?= signoff
 help:
 	@echo "targets: cases model-test bench ci channel-place channel-final top-place top-final check-floorplan signoff handoff check-handoff block-picture"
 	@echo "own checks: check-scan check-xprop check-static (check-flat-timing check-clocks check-floorplan-routed check-hold-share), skew-schedule, check-antenna"
-	@echo "release 1.1 ECO: eco-source eco-synth eco-cones top-functional-eco eco-top eco-except; release-1.0 signoff-1.0-top"
+	@echo "functional ECO after tapeout: eco-source eco-synth eco-cones top-functional-eco eco-top eco-except (ECO_PATCH_FILE=)"
 
 include flow/flow.mk
 include flow/eco.mk
@@ -30,46 +30,36 @@ bench:
 ci:
 	bash .ci/checks
 
-# Every level from a clean checkout to GDS, then release 1.1's functional ECO
-# on release 1.0's routed top, sign-off of the channel and of the ECO's top,
-# whole and at the release bars, the project's own checks on the ECO's
-# database and the hand-off set. Each routed level goes through the timing
-# ECO stage (variant VARIANT_eco), the top is built on the channel's, and the
-# back-off ECO starts from that top (variant VARIANT_eco_backoff, then
-# VARIANT_eco_backoff_eco after its own timing ECO stage). A release
-# run reads the figures that the whole run of its level has just recorded, so
-# it starts after that one. At most 14 threads run at once: the mutant proofs
-# have a CPU-time budget, and in r13 the top's release run, sharing the
-# machine with the own checks, left a mutant undecided that its whole run had
-# set aside. The antenna check reads the top's routed GDS, which the hand-off
-# copies after comparing it with the channel's. A failing step after the flow
-# doesn't stop the later ones; the target fails at the end.
-# signoff-1.0-top signs off release 1.0's own top from the same databases.
+# Every level from a clean checkout to GDS through its timing ECO stage,
+# sign-off of both levels whole and at the release bars, the project's own
+# checks and the hand-off set. The routed channel goes through the timing ECO
+# stage (variant VARIANT_eco), and the top is built on that channel's views.
+# A release run reads the figures that the whole run of its level has just
+# recorded, so it starts after that one. At most 14 threads run at once,
+# because the mutant proofs have a CPU-time budget and a loaded machine can
+# leave one undecided. The antenna check reads the top's routed GDS. A failing
+# step after the flow doesn't stop the later ones; the target fails at the end.
 VARIANT ?= base
 SIGNOFF_OUT ?= build/signoff
 SIGNED = $(VARIANT)_eco
-ECO_SIGNED = $(SIGNED)_backoff_eco
 CHANNEL_FINAL = build/flow/mcc_channel/results/ihp-sg13g2/mcc_channel/$(SIGNED)
-TOP_FINAL = build/flow/mcc_top/results/ihp-sg13g2/mcc_top/$(ECO_SIGNED)
-RELEASE_TOP_FINAL = build/flow/mcc_top/results/ihp-sg13g2/mcc_top/$(SIGNED)
+TOP_FINAL = build/flow/mcc_top/results/ihp-sg13g2/mcc_top/$(SIGNED)
 CHANNEL_SIGNOFF_VARS = -D variant=$(SIGNED)
 TOP_SIGNOFF_VARS = -D variant=$(SIGNED) -D channel=$(CHANNEL_FINAL) \
   -D channel_report=$(SIGNOFF_OUT)/mcc_channel/report.json
-ECO_SIGNOFF_VARS = -D variant=$(ECO_SIGNED) -D release=$(SIGNED) -D channel=$(CHANNEL_FINAL) \
-  -D channel_report=$(SIGNOFF_OUT)/mcc_channel/report.json
 
-.PHONY: release-1.0 signoff-1.0-top
+.PHONY: levels
 
-release-1.0:
+levels:
 	$(MAKE) channel-final CHANNEL_VARIANT=$(VARIANT)
 	$(MAKE) channel-eco CHANNEL_VARIANT=$(VARIANT)
 	$(MAKE) channel-abstract CHANNEL_VARIANT=$(SIGNED)
 	$(MAKE) -o channel-abstract top-final TOP_VARIANT=$(VARIANT) CHANNEL_VARIANT=$(SIGNED)
 	$(MAKE) top-eco TOP_VARIANT=$(VARIANT) CHANNEL_VARIANT=$(SIGNED)
+	$(MAKE) top-abstract TOP_VARIANT=$(SIGNED) CHANNEL_VARIANT=$(SIGNED)
 
 signoff:
-	$(MAKE) release-1.0 VARIANT=$(VARIANT)
-	$(MAKE) eco-top ECO_RELEASE=$(SIGNED) CHANNEL_VARIANT=$(SIGNED)
+	$(MAKE) levels VARIANT=$(VARIANT)
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(SIGNOFF) run signoff/mcc_channel.toml $(CHANNEL_SIGNOFF_VARS) -j 8 --record \
@@ -77,28 +67,19 @@ signoff:
 	$(SIGNOFF) run signoff/mcc_channel.toml $(CHANNEL_SIGNOFF_VARS) -j 6 --release \
 	  --out $(SIGNOFF_OUT)/mcc_channel_release > $(SIGNOFF_OUT)/mcc_channel_release.log 2>&1 & \
 	channel_release=$$!; \
-	$(SIGNOFF) run signoff/mcc_top_eco.toml $(ECO_SIGNOFF_VARS) -j 8 --record \
-	  --out $(SIGNOFF_OUT)/mcc_top_eco || status=1; \
+	$(SIGNOFF) run signoff/mcc_top.toml $(TOP_SIGNOFF_VARS) -j 8 --record \
+	  --out $(SIGNOFF_OUT)/mcc_top || status=1; \
 	wait $$channel_release || status=1; \
 	cat $(SIGNOFF_OUT)/mcc_channel_release.log; \
-	$(SIGNOFF) run signoff/mcc_top_eco.toml $(ECO_SIGNOFF_VARS) -j 8 --release \
-	  --out $(SIGNOFF_OUT)/mcc_top_eco_release > $(SIGNOFF_OUT)/mcc_top_eco_release.log 2>&1 & \
+	$(SIGNOFF) run signoff/mcc_top.toml $(TOP_SIGNOFF_VARS) -j 8 --release \
+	  --out $(SIGNOFF_OUT)/mcc_top_release > $(SIGNOFF_OUT)/mcc_top_release.log 2>&1 & \
 	top_release=$$!; \
 	$(MAKE) check-antenna ANTENNA_GDS=$(TOP_FINAL)/6_final.gds || status=1; \
 	wait $$top_release || status=1; \
-	cat $(SIGNOFF_OUT)/mcc_top_eco_release.log; \
-	$(MAKE) check-scan check-xprop check-static CHANNEL_VARIANT=$(SIGNED) TOP_VARIANT=$(ECO_SIGNED) RUN=$(VARIANT) \
-	  SIGNOFF_CHANNEL_OUT=$(abspath $(SIGNOFF_OUT))/mcc_channel SIGNOFF_TOP_OUT=$(abspath $(SIGNOFF_OUT))/mcc_top_eco || status=1; \
+	cat $(SIGNOFF_OUT)/mcc_top_release.log; \
+	$(MAKE) check-scan check-xprop check-static CHANNEL_VARIANT=$(SIGNED) TOP_VARIANT=$(SIGNED) RUN=$(VARIANT) \
+	  SIGNOFF_CHANNEL_OUT=$(abspath $(SIGNOFF_OUT))/mcc_channel SIGNOFF_TOP_OUT=$(abspath $(SIGNOFF_OUT))/mcc_top || status=1; \
 	$(MAKE) handoff check-handoff VARIANT=$(VARIANT) SIGNOFF_OUT=$(SIGNOFF_OUT) SKEW_SCHEDULE_REQUIRED=1 || status=1; \
-	exit $$status
-
-# Release 1.0's top on its own, once release-1.0 has built it
-signoff-1.0-top:
-	$(MAKE) top-abstract TOP_VARIANT=$(SIGNED) CHANNEL_VARIANT=$(SIGNED)
-	mkdir -p $(SIGNOFF_OUT)
-	status=0; \
-	$(SIGNOFF) run signoff/mcc_top.toml $(TOP_SIGNOFF_VARS) -j 8 --out $(SIGNOFF_OUT)/mcc_top || status=1; \
-	$(SIGNOFF) run signoff/mcc_top.toml $(TOP_SIGNOFF_VARS) -j 8 --release --out $(SIGNOFF_OUT)/mcc_top_release || status=1; \
 	exit $$status
 
 # Views for chip integration, from the release databases and sign-off's
@@ -107,7 +88,7 @@ HANDOFF = build/handoff
 HANDOFF_LOGS = build/handoff_logs
 HANDOFF_CHECK = build/checks/handoff
 HANDOFF_CHANNEL_SIGNOFF ?= $(SIGNOFF_OUT)/mcc_channel
-HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/mcc_top_eco
+HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/mcc_top
 SKEW_SCHEDULE_REQUIRED ?= 0
 HANDOFF_JOBS ?= 2
 HANDOFF_TIMEOUT ?= 30m

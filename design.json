@@ -65,16 +65,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=core_reset +then=backoff_core_reset",
+      "+test=cfg_reset +then=backoff_cfg_reset",
       "+test=marker +then=boundary_target",
       "+test=loop +then=loop_pause",
       "+test=reference +then=boundary_pulse",
       "+test=delay_sweep +then=mu_ramp",
-      "+test=rotation",
-      "+test=clip",
-      "+test=axi",
-      "+test=full_scale"
+      "+test=rotation +then=backoff_steps",
+      "+test=clip +then=backoff_clip",
+      "+test=axi +then=backoff_register",
+      "+test=full_scale +then=backoff_ties"
     ]
   },
   "spec": "doc/plan.rst",

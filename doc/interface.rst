@@ -79,8 +79,9 @@ rotation
 =====================================  ===================================================
 
 ``out_valid`` is high in every cycle after the core domain leaves reset, and
-``out_data`` carries the saturated sum of the four channels. A channel that
-is disabled, muted or not yet locked adds zero. The latency is given in the
+``out_data`` carries the composite of the four channels, scaled by
+``OUT_SHIFT`` and saturated (see *Composite back-off*). A channel that is
+disabled, muted or not yet locked adds zero. The latency is given in the
 design specification (*Channel output and latency*): a sample of any carrier
 leaves after ``4 (D + mu + 1) + (HB1_TAPS - 1) + 5 + 30`` cycles.
 
@@ -122,9 +123,10 @@ writable register and to table words, byte by byte. Because transactions are
 taken one at a time, a write of ``CONTROL`` always takes effect before any
 later table access is checked against it.
 
-An access accepted in the first cycle after ``rst_core_n`` rises still finds
-the core held (two synchronizer edges and two retiming edges) and ends with
-SLVERR. One accepted eight or more ``clk_core`` cycles after the rise ends
+A table or core-register access accepted in the first cycle after
+``rst_core_n`` rises still finds the core held (two synchronizer edges and
+two retiming edges) and ends with SLVERR. Any other register access ends
+with OKAY. One accepted eight or more ``clk_core`` cycles after the rise ends
 with OKAY. After ``rst_cfg_n`` rises, the ready outputs rise within eight
 ``clk_cfg`` cycles, and the first access accepted then is handled normally.
 
@@ -137,7 +139,8 @@ All registers are 32 bits. Unlisted bits read as zero and ignore writes.
 Address     Name              Type  Reset        Fields
 ==========  ================  ====  ===========  =================================================
 0x0000      ``ID``            RO    0x4D434301   block identifier
-0x0004      ``CONTROL``       RW    0x00000F00   ``ENABLE`` 3:0, ``MUTE`` 11:8, ``LOOP_ENABLE`` 19:16
+0x0004      ``CONTROL``       RW    0x00000F00   ``ENABLE`` 3:0, ``MUTE`` 11:8, ``LOOP_ENABLE`` 19:16,
+                                                 ``OUT_SHIFT`` 25:24
 0x0008      ``STATUS``        W1C   0            sticky flags and levels, below (core)
 0x000C      ``CLIP_COUNT``    WC    0            cycles with a saturated output; any write clears
                                                  (core)
@@ -157,6 +160,43 @@ Address     Name              Type  Reset        Fields
 ==========  ================  ====  ===========  =================================================
 
 ``k`` is the channel, 0 to 3. ``FRAME_LENGTH`` must exceed ``4 REF_WINDOW``.
+
+Composite back-off
+------------------
+
+``OUT_SHIFT`` sets a back-off of the composite ahead of its saturation. With
+``S`` the sum of the enabled and unmuted channels' 18-bit outputs (20 bits
+wide) and ``s`` the value of ``OUT_SHIFT``, I and Q each leave as
+
+.. code-block:: text
+
+   h = 0 if s = 0, else 2^(s-1)
+   y = sat16((S + h) >>> s)
+
+which scales the composite by ``2^-s`` (0, 6, 12 or 18 dB) with rounding to
+nearest. A result exactly halfway between two output values rounds towards
+plus infinity. For ``s = 1``, ``S = 3`` gives 2, ``S = -3`` gives -1, ``S = -1``
+gives 0 and ``S = 1`` gives 1. ``S + h`` is formed wide enough not to wrap. With
+``s = 0`` the output is ``sat16(S)``, as in release 1.0. I and Q of one
+composite sample always use the same ``s``. ``CLIP_COUNT`` counts the cycles
+in which I or Q saturates after the shift, which is when the shifted value
+lies outside ``[-32768, 32767]``. A value on the limit is not a clip.
+
+``MUTE``, ``OUT_SHIFT`` and the combiner's use of ``ENABLE`` take effect
+together. Let ``E`` be the ``clk_cfg`` edge that stores a ``CONTROL`` write,
+which is the edge at which ``bvalid`` rises. The composite sample that
+``out_data`` holds after the third ``clk_core`` edge after ``E`` is the first
+formed with the new mask and shift, and every earlier one is formed with the
+old. A write that unmutes a carrier and raises ``OUT_SHIFT`` therefore never
+lets a sample out with the new carrier and the old shift. A core reset alone
+leaves ``OUT_SHIFT`` as programmed, and the first composite sample after it
+uses it. A cfg reset returns it to 0. A ``CONTROL`` write does not depend on
+the core, so one accepted while the core is held, or as the core reset
+asserts, ends with OKAY and takes effect.
+
+Software can tell this release from release 1.0, whose ``ID`` is the same,
+by writing ``OUT_SHIFT`` and reading it back: release 1.0 reads bits 25:24 as
+zero. Bits of ``CONTROL`` that are not listed are still ignored.
 
 ``STATUS`` bits. Sticky bits are set by the core and cleared by writing 1;
 a flag raised in the same cycle as its clear stays set. The sticky flags and

@@ -361,10 +361,15 @@ Combiner
 ========
 
 The combiner adds the four channels' outputs in 20 bits, with a muted or
-disabled channel counted as zero, and saturates each sum to 16 bits. Each
-cycle in which I or Q saturates adds one to ``CLIP_COUNT``, which stops at
-``2^32 - 1``, counting the clip one cycle after it leaves. The enable and
-mute mask is registered, so a change takes effect a cycle later.
+disabled channel counted as zero, scales each sum by ``OUT_SHIFT`` with
+rounding to nearest, and saturates it to 16 bits (the interface
+specification, *Composite back-off*). Each cycle in which I or Q saturates
+adds one to ``CLIP_COUNT``, which stops at ``2^32 - 1``, counting the clip one
+cycle after it leaves. The enable and mute mask and ``OUT_SHIFT`` are
+registered together at the combiner's input and travel together through the
+pair-sum register, so one ``CONTROL`` write changes both from the same
+composite sample. The rounding bias, the shift and the saturation share the
+egress cycle with the final add, so the latency is unchanged.
 ``out_valid`` is a register of the core ``hold``, high in every cycle except
 while the core domain is held in reset (see *Resets*) and one cycle after, so
 one composite sample leaves every cycle.

@@ -1,18 +1,21 @@
-# Release 1.1: composite back-off, as a functional ECO on release 1.0's routed top
+# Functional ECO on a routed top, for a change after tapeout
 #
-# eco/out_shift.patch changes the RTL, the model, the bench and the
-# specifications. It is applied to a copy of the checkout under build/eco/src,
-# so that release 1.0's files stay as they are and make still rebuilds its
-# databases. The patched top is synthesized by the flow's own synthesis into
-# the ECO variant, eco_cones.py finds what changed against release 1.0's
-# netlist, and functional_eco.tcl makes the change on the routed top.
-# ECO_RELEASE names release 1.0's routed top variant, for example r15_eco.
+# The change is a patch in eco/ against the released RTL, model, bench and
+# specifications, named by ECO_PATCH_FILE. It is applied to a copy of the
+# checkout under build/eco/src, so that the release's files stay as they are
+# and make still rebuilds its databases. The patched top is synthesized by the
+# flow's own synthesis into the ECO variant, eco_cones.py finds what changed
+# against the release's netlist, and functional_eco.tcl makes the change on
+# the routed top. ECO_RELEASE names the release's routed top variant, for
+# example r20_eco. Release 1.1 was made this way from commit ee8af0b, with
+# signoff/mcc_top_eco.toml as its sign-off configuration.
 
-ECO_PATCH_FILE = $(FLOW_PROJECT)/eco/out_shift.patch
+ECO_PATCH_FILE ?=
+ECO_NAME ?= $(basename $(notdir $(ECO_PATCH_FILE)))
 ECO_BUILD = $(FLOW_PROJECT)/build/eco
 ECO_SOURCE = $(ECO_BUILD)/src
 ECO_RELEASE ?= $(VARIANT)_eco
-ECO_VARIANT = $(ECO_RELEASE)_backoff
+ECO_VARIANT = $(ECO_RELEASE)_$(ECO_NAME)
 ECO_RELEASE_RESULTS = $(FLOW_BUILD)/mcc_top/results/ihp-sg13g2/mcc_top/$(ECO_RELEASE)
 ECO_RESULTS = $(FLOW_BUILD)/mcc_top/results/ihp-sg13g2/mcc_top/$(ECO_VARIANT)
 ECO_LOGS = $(FLOW_BUILD)/mcc_top/logs/ihp-sg13g2/mcc_top/$(ECO_VARIANT)
@@ -27,18 +30,20 @@ ECO_THREADS ?= 14
 
 .PHONY: eco-source eco-synth eco-cones top-functional-eco eco-top
 
-# The patched copy. The cases are written again by the patched model, and
-# every case of release 1.0 must come out unchanged, because the back-off at
-# 0 leaves the output bit-identical. build/eco/design.json names the copy's
+# The patched copy. The cases are written again by the patched model and
+# must come out as the patched copy has them, so that a patch that changes a
+# case carries the change itself. build/eco/design.json names the copy's
 # files from the project's root, where sign-off runs.
 eco-source:
-	rm -rf $(ECO_SOURCE)
+	@test -f "$(ECO_PATCH_FILE)" || { echo "eco-source: ECO_PATCH_FILE names no patch"; exit 1; }
+	rm -rf $(ECO_SOURCE) $(ECO_BUILD)/cases_patched
 	mkdir -p $(ECO_SOURCE)
 	cd $(FLOW_PROJECT) && cp -r rtl tb model doc tests design.json $(ECO_SOURCE)/
 	patch -p1 --forward --quiet -d $(ECO_SOURCE) < $(ECO_PATCH_FILE)
+	cp -r $(ECO_SOURCE)/tests/cases $(ECO_BUILD)/cases_patched
 	cd $(ECO_SOURCE) && python3 model/generate_cases.py > $(ECO_BUILD)/generate_cases.log
-	cd $(FLOW_PROJECT) && for file in tests/cases/*.hex; do \
-	  cmp -s $$file $(ECO_SOURCE)/$$file || { echo "eco-source: $$file changed under the patched model"; exit 1; }; \
+	cd $(ECO_BUILD)/cases_patched && for file in *.hex; do \
+	  cmp -s $$file $(ECO_SOURCE)/tests/cases/$$file || { echo "eco-source: $$file differs under the patched model"; exit 1; }; \
 	done
 	python3 $(FLOW_PROJECT)/flow/scripts/eco_design.py --design $(ECO_SOURCE)/design.json \
 	  --prefix build/eco/src --output $(ECO_BUILD)/design.json
@@ -84,16 +89,16 @@ eco-except-check:
 	python3 $(FLOW_PROJECT)/flow/scripts/eco_except.py --removed $(ECO_REMOVED) \
 	  --config $(FLOW_PROJECT)/signoff/mcc_top_eco.toml
 
-# The whole ECO from release 1.0's routed top: patched copy, synthesis,
+# The whole ECO from the release's routed top: patched copy, synthesis,
 # cones, the change, then the level's own timing ECO stage and antenna ECO
-# on the result (variant ECO_VARIANT_eco), and the top's views. In r16,
-# without the timing stage, the rerouting left flat shift hold at +0.018 ns;
-# its shift hold repair keeps 0.03 ns.
+# on the result (variant ECO_VARIANT_eco), and the top's views. In release
+# 1.1's run r16, without the timing stage, the rerouting left flat shift hold
+# at +0.018 ns; its shift hold repair keeps 0.03 ns.
 eco-top:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-source
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-synth
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) eco-cones
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-functional-eco
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-eco TOP_VARIANT=$(ECO_VARIANT) \
-	  ANTENNA_ECO_PREFIX=eco_backoff_antenna_
+	  ANTENNA_ECO_PREFIX=eco_$(ECO_NAME)_antenna_
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-abstract TOP_VARIANT=$(ECO_VARIANT)_eco

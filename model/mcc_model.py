@@ -15,6 +15,16 @@ TOP_LATENCY = 30
 INGRESS_LATENCY = 2
 SETTING_LAG = 7
 
+# A CONTROL write stored by the clk_cfg edge that ends stream cycle w is first
+# used by the composite sample on out_data in cycle w + 4, which is the one
+# held after the third clk_core edge after that clk_cfg edge.
+CONTROL_LAG = 4
+
+# CONTROL fields
+ENABLE_LSB = 0
+MUTE_LSB = 8
+OUT_SHIFT_LSB = 24
+
 HB1_COEFFICIENTS = {
     19: (80706, -20357, 6695, -1646, 138),
     23: (81381, -22184, 8716, -3093, 787, -71),
@@ -249,19 +259,66 @@ class Channel:
 
 # Combiner
 
+def back_off(total, shift):
+    """Composite sum scaled by 2^-shift, rounded to nearest with ties up, and
+    saturated to 16 bits. Returns the value and whether it saturated."""
+    bias = (1 << shift) >> 1
+    scaled = (total + bias) >> shift
+    value = saturate(scaled, 16)
+    return value, value != scaled
+
+
 class Combiner:
     def __init__(self):
         self.clip_count = 0
+        self.clipped = []
 
-    def combine(self, samples):
+    def combine(self, samples, shift=0):
         total_i = sum(i for i, _ in samples)
         total_q = sum(q for _, q in samples)
         assert saturate(total_i, 20) == total_i and saturate(total_q, 20) == total_q
-        out_i = saturate(total_i, 16)
-        out_q = saturate(total_q, 16)
-        if out_i != total_i or out_q != total_q:
+        out_i, clip_i = back_off(total_i, shift)
+        out_q, clip_q = back_off(total_q, shift)
+        self.clipped.append(clip_i or clip_q)
+        if clip_i or clip_q:
             self.clip_count = min(self.clip_count + 1, 0xFFFFFFFF)
         return pack_iq(out_i, out_q)
+
+
+def control_word(channels, shift=0):
+    enable = sum(1 << k for k, setting in enumerate(channels) if setting["enable"])
+    mute = sum(1 << k for k, setting in enumerate(channels) if setting["mute"])
+    return (enable << ENABLE_LSB) | (mute << MUTE_LSB) | (shift << OUT_SHIFT_LSB)
+
+
+def combiner_mask(control):
+    """Carriers that the combiner adds, from a CONTROL value."""
+    enable = (control >> ENABLE_LSB) & 0xF
+    mute = (control >> MUTE_LSB) & 0xF
+    return enable & ~mute
+
+
+def shift_field(control):
+    return (control >> OUT_SHIFT_LSB) & 3
+
+
+def control_schedule(initial, control_writes, cycle_count):
+    """CONTROL value that forms the composite sample of each output cycle.
+
+    control_writes holds (cycle, value) pairs, the cycle being the stream
+    cycle whose ending clk_cfg edge stores the write.
+    """
+    schedule = [initial] * cycle_count
+    for write_cycle, value in sorted(control_writes):
+        first = max(0, write_cycle + CONTROL_LAG)
+        schedule[first:] = [value] * max(0, cycle_count - first)
+    return schedule
+
+
+def compose(contributions, control, combiner):
+    mask = combiner_mask(control)
+    samples = [c if mask >> k & 1 else (0, 0) for k, c in enumerate(contributions)]
+    return combiner.combine(samples, shift_field(control))
 
 
 # Ingress and top
@@ -300,15 +357,8 @@ def delay_schedule(setting, lock_cycle, period_count):
     return schedule
 
 
-def run_top(stream, channels, table, cycle_count, hb1_taps=19, latency=TOP_LATENCY):
-    """Composite out_data per cycle for a port stream.
-
-    stream holds (valid, frame, tag, data) per cycle from the stream start.
-    channels holds per carrier a dict with delay_setting, nco_freq, enable
-    and mute. Only the delay can change over the run, through the optional
-    delay_writes, a list of (cycle, DELAY value) with the cycle in which
-    each write is accepted.
-    """
+def channel_contributions(stream, channels, table, cycle_count, hb1_taps=19, latency=TOP_LATENCY):
+    """Each enabled channel's output per cycle, placed where the combiner adds it."""
     contributions = [[(0, 0)] * cycle_count for _ in channels]
     markers = [[] for _ in channels]
 
@@ -327,14 +377,37 @@ def run_top(stream, channels, table, cycle_count, hb1_taps=19, latency=TOP_LATEN
         for n, (sample, frame) in enumerate(carrier_periods(stream, k, lock_cycle, period_count)):
             for output in channel.period(sample, frame, schedule[n], setting["nco_freq"]):
                 cycle = first_output + j
-                if cycle < cycle_count and not setting["mute"]:
+                if cycle < cycle_count:
                     contributions[k][cycle] = (output.i, output.q)
                 if output.frame:
                     markers[k].append((cycle, output.mu))
                 j += 1
+    return contributions, markers
 
-    combiner = Combiner()
-    words = [combiner.combine([c[cycle] for c in contributions]) for cycle in range(cycle_count)]
+
+def run_top(stream, channels, table, cycle_count, hb1_taps=19, latency=TOP_LATENCY, shift=0,
+            control_writes=(), combiner=None):
+    """Composite out_data per cycle for a port stream.
+
+    stream holds (valid, frame, tag, data) per cycle from the stream start.
+    channels holds per carrier a dict with delay_setting, nco_freq, enable
+    and mute, and shift is the OUT_SHIFT in force at the start. The delay can
+    change over the run through the optional delay_writes, a list of (cycle,
+    DELAY value) with the cycle in which each write is accepted, and MUTE and
+    OUT_SHIFT through control_writes, a list of (cycle, CONTROL value) pairs.
+    """
+    initial = control_word(channels, shift)
+    for cycle, value in control_writes:
+        if (value ^ initial) >> ENABLE_LSB & 0xF:
+            raise ValueError(f"CONTROL write in cycle {cycle} changes ENABLE, which the model "
+                             f"does not follow into the channels")
+
+    contributions, markers = channel_contributions(stream, channels, table, cycle_count, hb1_taps,
+                                                   latency)
+    combiner = combiner or Combiner()
+    schedule = control_schedule(initial, control_writes, cycle_count)
+    words = [compose([c[cycle] for c in contributions], schedule[cycle], combiner)
+             for cycle in range(cycle_count)]
     return words, combiner.clip_count, markers
 
 

@@ -4,6 +4,7 @@
 import math
 import random
 import sys
+from fractions import Fraction
 
 from mcc_model import (
     HB1_COEFFICIENTS,
@@ -13,6 +14,8 @@ from mcc_model import (
     HalfBand,
     LoopFilter,
     applied_delay,
+    back_off,
+    control_schedule,
     farrow,
     marker_error,
     nco_lookup,
@@ -180,6 +183,74 @@ words = [
 check("combiner saturation and clip count",
       [unpack_iq(w) for w in words] == [(32767, -32768), (32767, -32768), (-32768, 32767)]
       and combiner.clip_count == 2)
+
+# Composite back-off
+
+examples = [back_off(total, 1)[0] for total in (3, -3, -1, 1)]
+check("back-off examples at OUT_SHIFT 1", examples == [2, -1, 0, 1], f"3, -3, -1, 1 give {examples}")
+
+hand = {1: ((1, 1), (-1, 0), (5, 3), (-5, -2)),
+        2: ((2, 1), (-2, 0), (6, 2), (-6, -1), (5, 1), (7, 2), (-5, -1), (-7, -2)),
+        3: ((4, 1), (-4, 0), (12, 2), (-12, -1), (11, 1), (13, 2), (-11, -1), (-13, -2))}
+wrong = [(shift, total, back_off(total, shift)[0], value) for shift, pairs in hand.items()
+         for total, value in pairs if back_off(total, shift)[0] != value]
+check("back-off ties and nearest values by hand", not wrong, f"{wrong}")
+
+# Every tie rounds up, at every shift and of either sign
+wrong = 0
+for shift in (1, 2, 3):
+    for whole in range(-40000, 40000, 7):
+        wrong += back_off(whole * (1 << shift) + (1 << (shift - 1)), shift)[0] != \
+            min(max(whole + 1, -32768), 32767)
+check("back-off ties towards plus infinity", wrong == 0, f"{wrong} ties wrong")
+
+# Against exact division over the whole 20-bit range
+wrong = 0
+for shift in range(4):
+    for total in list(range(-524288, 524285, 509)) + list(range(-300, 300)):
+        exact = math.floor(Fraction(total, 1 << shift) + Fraction(1, 2))
+        value, clipped = back_off(total, shift)
+        wrong += (value, clipped) != (min(max(exact, -32768), 32767), not -32768 <= exact <= 32767)
+check("back-off equals rounded division", wrong == 0, f"{wrong} sums differ")
+
+# Limits of the 16-bit output and of the 20-bit sum. At OUT_SHIFT 3 the
+# largest sum plus its bias needs 21 bits; wrapped in 20 it would give -32768.
+limits = {
+    0: ((32767, 32767, False), (32768, 32767, True), (-32768, -32768, False), (-32769, -32768, True)),
+    1: ((65533, 32767, False), (65535, 32767, True), (-65537, -32768, False), (-65538, -32768, True)),
+    2: ((131066, 32767, False), (131070, 32767, True), (-131074, -32768, False),
+        (-131075, -32768, True)),
+    3: ((262139, 32767, False), (262140, 32767, True), (-262148, -32768, False),
+        (-262149, -32768, True)),
+}
+wrong = [(shift, total) for shift, rows in limits.items()
+         for total, value, clipped in rows if back_off(total, shift) != (value, clipped)]
+for shift in range(4):
+    wrong += [(shift, total) for total, value in ((524284, 32767), (-524288, -32768))
+              if back_off(total, shift) != (value, True)]
+check("back-off saturation after the shift", not wrong, f"{wrong}")
+
+combiner = Combiner()
+words = [
+    combiner.combine([(131071, -131072)] * 4, 3),
+    combiner.combine([(1, -1)] * 3 + [(0, 0)], 1),
+    combiner.combine([(32767, -32768)] * 2 + [(-1, 0), (0, 0)], 1),
+    combiner.combine([(40000, 12)] * 4, 2),
+]
+check("combiner shifts I and Q alike, one clip a cycle",
+      [unpack_iq(w) for w in words] == [(32767, -32768), (2, -1), (32767, -32768), (32767, 12)]
+      and combiner.clip_count == 2, f"{[unpack_iq(w) for w in words]}, {combiner.clip_count} clips")
+
+plain, shifted = Combiner(), Combiner()
+same = all(plain.combine([(total, -total)]) == shifted.combine([(total, -total)], 0)
+           and back_off(total, 0)[0] == max(min(total, 32767), -32768)
+           for total in range(-131072, 131072, 97))
+check("OUT_SHIFT 0 is the plain saturated sum", same and plain.clip_count == shifted.clip_count)
+
+schedule = control_schedule(0x0000000F, [(10, 0x0300040F), (14, 0x0100000F)], 24)
+check("CONTROL write used from the fourth cycle after its edge",
+      schedule[13] == 0x0000000F and schedule[14:18] == [0x0300040F] * 4
+      and schedule[18] == 0x0100000F)
 
 # Estimator error and loop filter
 

@@ -32,6 +32,7 @@ module axil_regfile (
     output logic [3:0]       enable,
     output logic [3:0]       mute,
     output logic [3:0]       loop_enable,
+    output logic [1:0]       out_shift,
     output logic [23:0]      frame_length,
     output logic [7:0]       ref_window,
     output logic [7:0]       ref_lost_limit,
@@ -173,7 +174,7 @@ module axil_regfile (
     logic [31:0] nco_merged;
     logic [31:0] target_merged;
 
-    assign control_image = {12'd0, loop_enable, 4'd0, mute, 4'd0, enable};
+    assign control_image = {6'd0, out_shift, 4'd0, loop_enable, 4'd0, mute, 4'd0, enable};
     assign control_merged = merge_bytes(control_image, s_axil_wdata, s_axil_wstrb);
     assign frame_length_merged = merge_bytes({8'd0, frame_length}, s_axil_wdata, s_axil_wstrb);
     assign ref_config_merged = merge_bytes({16'd0, ref_lost_limit, ref_window}, s_axil_wdata, s_axil_wstrb);
@@ -189,6 +190,7 @@ module axil_regfile (
             enable <= 4'h0;
             mute <= 4'hF;
             loop_enable <= 4'h0;
+            out_shift <= 2'd0;
             frame_length <= 24'h12_C000;
             ref_window <= 8'h08;
             ref_lost_limit <= 8'h04;
@@ -203,6 +205,7 @@ module axil_regfile (
                 enable <= control_merged[3:0];
                 mute <= control_merged[11:8];
                 loop_enable <= control_merged[19:16];
+                out_shift <= control_merged[25:24];
             end
 
             if (write_decode.select_frame_length) begin

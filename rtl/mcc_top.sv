@@ -96,6 +96,7 @@ module mcc_top (
     logic [3:0]       enable;
     logic [3:0]       mute;
     logic [3:0]       loop_enable;
+    logic [1:0]       out_shift;
     logic [23:0]      frame_length;
     logic [7:0]       ref_window;
     logic [7:0]       ref_lost_limit;
@@ -284,6 +285,7 @@ module mcc_top (
         .clear_n    (core_clear_n),
         .enable     (enable),
         .mute       (mute),
+        .out_shift  (out_shift),
         .channel_i  (channel_i),
         .channel_q  (channel_q),
         .clip_clear (clip_clear),
@@ -386,6 +388,7 @@ module mcc_top (
         .enable              (enable),
         .mute                (mute),
         .loop_enable         (loop_enable),
+        .out_shift           (out_shift),
         .frame_length        (frame_length),
         .ref_window          (ref_window),
         .ref_lost_limit      (ref_lost_limit),

@@ -1,6 +1,7 @@
 # Release 1.1: the top after the composite back-off ECO on release 1.0's
-# routed top. The design is the patched copy under build/eco/src (make
-# eco-source), and the rest follows the top's own configuration.
+# routed top, as run from commit ee8af0b. The design is the patched copy under
+# build/eco/src (make eco-source), and the rest follows the top's own
+# configuration. It stays as the pattern of a functional ECO's sign-off.
 include = "signoff/mcc_top.limits.toml"
 design = "build/eco/design.json"
 
@@ -17,7 +18,7 @@ gds = "build/flow/mcc_top/results/ihp-sg13g2/mcc_top/$variant/6_final.gds"
 
 # Release 1.0's routed top, as the ECO found it. Only the cells of the old
 # cones that the change left without a load are removed; their names come
-# from the ECO's own list (make eco-frozen-check compares them).
+# from the ECO's own list (make eco-except-check compares them).
 [frozen]
 start = "build/flow/mcc_top/results/ihp-sg13g2/mcc_top/$release/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]

@@ -13,6 +13,17 @@ hardened partition, `mcc_channel`, with 12 SRAM macros in all.
 
 ![The whole block from the top's GDS with the four channels merged, run r17 (SRAMs in blue)](runs/r17_block_gds.png)
 
+The mainline carries release 1.1's composite back-off (`OUT_SHIFT` in
+`CONTROL` bits 25:24) in its RTL, model, bench and specifications, so that
+`make signoff` now builds the back-off into both levels from the start. The
+last signed-off release is 1.1 (commit ee8af0b, run r17), described below
+with release 1.0. Each is rebuilt from its own commit:
+
+```
+git checkout ee8af0b && make signoff VARIANT=r17 SIGNOFF_OUT=build/signoff/r17   # release 1.1
+git checkout 193df97 && make signoff VARIANT=r14 SIGNOFF_OUT=build/signoff/r14   # release 1.0
+```
+
 The design is **signed off, as release 1.1**. Release 1.1 adds a
 programmable back-off of the composite output, `OUT_SHIFT` in `CONTROL`
 bits 25:24, made as a functional ECO on release 1.0's routed top. Run r17,
@@ -39,8 +50,8 @@ one buffer.
 | Commit | ee8af0b |
 | Run | r17, `make signoff VARIANT=r17 SIGNOFF_OUT=build/signoff/r17` on a clean clone, exit status 0 |
 | Databases | channel `r17_eco` (release 1.0's, rebuilt), top `r17_eco_backoff_eco` (the ECO on release 1.0's top `r17_eco`, then its timing ECO stage) |
-| The change | `eco/out_shift.patch` (RTL, model, bench, specifications), applied by `make eco-source` to a copy in `build/eco/src`; the plan in the *Composite back-off ECO* document (`doc/eco_out_shift.rst`) |
-| Interface specification | release 1.1's is `build/eco/src/doc/interface.rst` after `make eco-source` (section *Composite back-off*); `doc/interface.rst` stays release 1.0's |
+| The change | `eco/out_shift.patch` at ee8af0b (RTL, model, bench, specifications), applied by `make eco-source` to a copy in `build/eco/src`; the plan in the *Composite back-off ECO* document (`doc/eco_out_shift.rst`) |
+| Interface specification | `doc/interface.rst`, section *Composite back-off*, since the patch was folded into the mainline |
 | ECO | `make eco-top`: synthesis of the patched copy, `flow/scripts/eco_cones.py`, `flow/scripts/functional_eco.tcl`, the level's timing ECO stage and antenna ECO, and the views |
 | Sign-off | `signoff/mcc_top_eco.toml` (same locked limits, `[frozen]` on release 1.0's top, the ECO's own goals); the channel's is release 1.0's |
 | Hand-off set | `build/handoff/`, listed with checksums in `runs/r17_handoff_manifest.tsv` |
@@ -62,8 +73,7 @@ passed against the patched RTL. Six trials on r14's top came first (record
 Release 1.0 was signed off by run r14, `make signoff VARIANT=r14` on a clean
 clone of commit 193df97: SIGNOFF PASS for `mcc_channel` and `mcc_top`, both
 whole and under `--release`, every own check passed, in 2 hours 11 minutes
-(record: `runs/r14_release_1_0.rst`). `make release-1.0` still builds its
-databases, and `make signoff-1.0-top` signs off its own top from them.
+(record: `runs/r14_release_1_0.rst`).
 
 | Item | Value |
 |---|---|
@@ -184,7 +194,7 @@ and the failure for those added in the first full pass.
 | `make skew-schedule` | the skew schedule report for chip integration: every scheduled pin by name, planned against achieved offset at the slow and fast corner, per-level skew and insertion, hold-buffer share; fails on a pin outside 150 ps, a pin missing or extra against the RTL's registers | a 1 ps tolerance (18 figures); a wrong plan; a missing register |
 | `make check-antenna` | the kit's antenna deck with a diode counted only by its own area, on the top's GDS with the channels merged; fails on any marker, a deck edit that does not apply or a missing report | r12's GDS (30 markers, three nets into SRAM inputs in each channel) |
 | `make check-handoff` | the hand-off set read in a fresh OpenSTA session per level, mode and corner: no unmatched constraint name, no unannotated net, no Liberty view missing arcs, worst setup and hold within 5 ps of sign-off's | the top's typical view without the channel's arcs (before the top read the channel's typical view) |
-| `make eco-source` case comparison | every case file of release 1.0 written again, unchanged, by the patched model | a case file with one word changed |
+| `make eco-source` case comparison | every case file of the patched copy written again, unchanged, by the patched model | a case file with one word changed |
 | `make eco-except-check` | the cells that the ECO removed are exactly those that `signoff/mcc_top_eco.toml` excepts from frozen placement | the configuration with one removed cell left out of its list |
 
 ## Required tools
@@ -207,9 +217,7 @@ lock,design,bench,mutants,coverage`, `signoff run signoff/mcc_channel.toml
 design's bench), the channel through global placement with its own checks
 (unconstrained endpoints, constraints that match nothing, macro legality,
 unconnected supplies), the floorplan and scan rule check, `signoff run
---early` on the placed channel and on the top's synthesized netlist, and,
-on release 1.1's patched copy (`make eco-source`), `signoff run
-signoff/mcc_top_eco.toml --only lock,design,bench,mutants`.
+--early` on the placed channel and on the top's synthesized netlist, and.
 CI (`.ci/run`) installs what these use and calls it.
 
 ## Layout of the repository
@@ -238,7 +246,7 @@ CI (`.ci/run`) installs what these use and calls it.
 | `make channel-final`, `make top-final` | the flow to GDS |
 | `make channel-eco` | timing ECO on the routed channel against sign-off's parasitics, into the variant `CHANNEL_VARIANT_eco` |
 | `make channel-abstract`, `make top-abstract` | LEF and timing views, one corner a session |
-| `make signoff` | release 1.0's levels from a clean build to GDS through their ECO stages, the back-off ECO on its top, sign-off of the channel and the ECO's top whole and under `--release`, the own checks and the hand-off set with its check (`VARIANT=` names the build) |
+| `make signoff` | `make levels`, sign-off of both levels whole and under `--release`, the own checks and the hand-off set with its check (`VARIANT=` names the build) |
 | `make handoff` | GDS (the top with the channels merged), LEF, Liberty per corner, netlists, SPEF per corner, stand-alone SDC per mode and corner, and the skew schedule of both levels into `build/handoff/`, with `MANIFEST.tsv` |
 | `make top-eco` | the same ECO on the routed top, into `TOP_VARIANT_eco`, followed by `make top-antenna-eco` |
 | `make top-antenna-eco` | the kit's antenna deck, a diode counted only by its own area and the limit lowered by 10%, on the routed top's GDS; a diode on each signal input of each flagged cell, the nets routed again, then the final report and GDS |
@@ -249,11 +257,10 @@ CI (`.ci/run`) installs what these use and calls it.
 | `make density-report` | the kit's density deck on the hand-off GDS: how far the block's own shapes are from each density rule, for the chip's fill (a report, not a sign-off item) |
 | `make drc-extra` | the kit's full DRC, main and extra rules (density aside), on one level's hand-off GDS (`DRC_EXTRA_LEVEL=`): the markers of each rule and those inside the kit's SRAMs (a report, not a sign-off item) |
 | `make block-picture` | the picture of the whole block from the top's GDS |
-| `make release-1.0` | release 1.0's databases of both levels, through their ECO stages |
-| `make signoff-1.0-top` | sign-off of release 1.0's own top, whole and under `--release`, from those databases |
-| `make eco-source` | the patched copy of the checkout in `build/eco/src`, its cases and `build/eco/design.json` |
+| `make levels` | both levels from a clean build to GDS through their ECO stages, with their views |
+| `make eco-source` | for a functional ECO after tapeout (`ECO_PATCH_FILE=` names the patch in `eco/`): the patched copy of the checkout in `build/eco/src`, its cases and `build/eco/design.json` |
 | `make eco-synth`, `make eco-cones` | the patched top through the flow's synthesis; the changed cones and their cell count (`build/eco/cones.txt`) |
 | `make top-functional-eco` | the back-off ECO on release 1.0's routed top (`ECO_RELEASE=`), then the final report and GDS |
-| `make eco-top` | all of the above, then `make top-eco` on the result (the level's timing ECO stage and antenna ECO, variant `ECO_RELEASE_backoff_eco`) and the views of the ECO's top |
+| `make eco-top` | all of the above, then `make top-eco` on the result (the level's timing ECO stage and antenna ECO, variant `ECO_RELEASE_NAME_eco`, after the patch's name) and the views of the ECO's top |
 | `make eco-except` | the `[frozen]` except list of the ECO's configuration, from the cells that the ECO removed |
 | `make ci` | the CI checks |
