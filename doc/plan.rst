@@ -704,3 +704,119 @@ TopMetal1. The top routes signals up to TopMetal1 and uses TopMetal2 for
 power only, joining each channel's TopMetal1 pins through a macro grid. The
 3% static drop allowed per rail is shared: 2.0% in a channel and 1.0% at the
 top, since the two drops add.
+
+Power
+=====
+
+Power is sign-off's figure at the typical corner (1.20 V, 25 C) with the
+activity of the bench's workload run, the top's own cells plus each channel
+at the power of its own bench's workload. Release 1.1 (run r17) takes
+192.5 mW: 30.5 mW in the top's own cells and 40.5 mW in each channel. Run
+record *r18: where release 1.1's power goes* breaks it down by level, unit and
+group, with each register group's load rate.
+
+Two causes stand out. The clock trees are built of ``sg13g2_buf_16`` alone,
+because the tree builder is given no buffer list and characterizes only the
+largest buffer. The 659 of them in a channel take 13.6 of its 14.0 mW of
+clock network, and the 601 at the top 14.7 of its 15.2 mW, although a leaf
+drives at most eight flops within 60 um. Second, the registers take
+5 uW each from the clock alone, whether or not they load, and most of the
+channel's registers load at the input rate or less: HB1 works once a period
+and HB2 twice, yet both are clocked every cycle.
+
+Fixes
+-----
+
+Each fix below answers one of those figures. Savings were estimated from the
+breakdown, at about 5 uW a flop for its own clock pin and 2.4 uW a flop for
+its share of a tree of ``sg13g2_buf_4``; the tree's own saving was measured
+by building the tree again on release 1.1's placed databases (trial t18 in the
+run table).
+
+====  ==========================================================  ===========  ===========
+Fix   Change                                                       Channel      Top (own)
+====  ==========================================================  ===========  ===========
+P1    clock trees of ``sg13g2_buf_4``, with an ``sg13g2_buf_8``    -8.4 mW      -7.4 mW
+      root; the top's channel trunk and branches of
+      ``sg13g2_buf_8``
+P2    HB1 registers behind gates: history and pre-adds on the      -3.0 mW
+      input strobe, the carry-save pair one cycle later, the
+      output on its two loads
+P3    HB2 registers behind gates in the same way, at half rate     -1.5 mW
+P4    table-port request registers behind the request, and the     -0.5 mW
+      channel's copy of ``nco_freq`` loaded only when it differs
+P5    mixer products behind ``locked``, so an idle channel stops   -0.5 mW
+      clocking them
+P6    register file settings behind their writes, the transfer's                 -2.5 mW
+      payload and answer behind their strobes, the estimator's
+      error pipeline behind its valid bits, the loop filter's
+      serial multiplier while it is idle
+====  ==========================================================  ===========  ===========
+
+The sum is -13.9 mW a channel and -9.9 mW at the top, so the design target
+is 26.6 mW a channel and 20.6 mW of the top's own, 127 mW for the block. The
+goals, with room for estimates that prove high, are 30.0 mW a channel and
+173.0 mW for the block, 10% below release 1.1.
+
+Left as they are: the ten ``sg13g2_buf_2`` stages ahead of the top's
+register tree, which move the top's registers to the channels' insertion
+delay and take about 0.1 mW in all; the NCO table macro, read every cycle
+while a channel is enabled, because every output sample needs a new phase;
+the estimator's local copies of the frame settings, which load every cycle
+but are needed for timing and would need a cross-domain strobe to gate.
+
+Gates
+-----
+
+Every gate is a ``clock_gate`` (``sg13g2_slgcp_1``) with ``scan_en`` as its
+test enable, so shift clocks every register and capture goes through the
+functional enables. The flow places each gate among its registers. An enable
+is also high while the level's reset clear is low, as in the Farrow, so that
+a synchronous or asynchronous clear reaches every register on a clock edge
+even from a random power-up state. The enables are chosen so that the
+registers behind them take exactly the values they took before at every
+cycle in which a later stage reads them, so the ports see no change in any
+cycle. While a channel is unlocked its filters are held by their
+asynchronous clear, so their gates may stay shut.
+
+No scheduled pin sits behind a new gate: the SRAM clock pins, the channel's
+loop-input registers and the estimator's capture registers keep their
+branches, so the skew schedule, the insertion delays and the channel pin
+match are built as before. A gate adds one cell to its registers' clock
+path, about 0.15 ns at the slow corner, and the tree builder balances the
+gated branches against the free ones. The ``clk_cfg`` tree is still brought
+to the core registers' mean arrival. Hold at the gated leaves is judged at
+the fast corner like any other register.
+
+Spare cells
+===========
+
+Both levels carry spare cells, so that a fix after tapeout can be made by
+changing metal alone. About 1% of each level's cells are spares, in
+clusters of 14 cells spread over the standard-cell area in proportion to the
+logic cells around them. Each cluster holds:
+
+==========================  =====  ==========================================
+Cell                        Count  Use
+==========================  =====  ==========================================
+``sg13g2_nand2_2``          3      any two-input function with the inverters
+``sg13g2_nor2_2``           3
+``sg13g2_inv_2``            3      inversion, small repairs
+``sg13g2_mux2_2``           1      a select or a hold path
+``sg13g2_buf_4``            2      repeaters, hold delay
+``sg13g2_sdfrbpq_1``        1      a register with reset, scan-capable
+``sg13g2_slgcp_1``          1      a clock gate
+==========================  =====  ==========================================
+
+The spares are placed after global placement, before detailed placement, so
+they legalize with the design. Their inputs are tied to ground through the
+cluster's own ``sg13g2_tielo`` cell and their outputs are left open, and they
+are marked ``dont_touch``, so no repair moves, sizes or removes them. The
+spare flop's clock input is tied low like its other inputs, so it draws no
+clock power and has no timing path. The spares carry the name prefix
+``spare_``, and the integration notes list them by level, kind and location.
+
+A metal-only change takes the nearest cluster's cells: the change's routing
+cuts a spare input from the tie net and connects it, and drives the new
+output's loads from the spare. The scan flop joins no chain unless the
+change puts it on one, since a chain change alters the test patterns.
