@@ -301,6 +301,111 @@ takes effect; the netlists are compared by function with each register named
 alike on both sides; ``equiv`` compares the routed top with the patched
 netlist, and ``rtl`` with the patched RTL.
 
+Review of the power recovery
+============================
+
+Release 1.2's power plan (the specification's sections *Power* and *Spare
+cells*) was reviewed before its RTL was written, from the requirements, the
+specification and the interface specification alone. The cases that came out
+sound were each reset alone with a register-file or core group gated and the
+first sample and access after it, a ``CONTROL`` write with any byte strobes,
+a table access to a disabled channel, ``OUT_SHIFT`` and ``MUTE`` on their
+stated sample, the scheduled pins (none sits behind a gate), the cfg gates
+against the 2:1 relation, hold at the fast corner, the smaller tree against
+the insertion, skew, pin-match and slew limits, and the ties, LVS and antennas
+of the spares. Some faults were shown against the plan's wording and were
+already met by the design as built; the fix then makes the specification say
+what the design does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The plan lets the half-band gates stay shut while a channel is
+       unlocked, but names no clear that acts without a clock. A relock in
+       cycle ``r`` and a new lock in ``r + 1`` would leave HB1's history
+       holding the old samples, and ``z[0]`` would mix ``w[0]`` with them.
+     - high
+     - The specification now states the filters' asynchronous clear, the
+       channel's reset clear and ``locked`` together, with ``scan_mode``
+       keeping only the reset clear. HB1's input strobe also needs
+       ``locked``, so its gate stays shut while the channel is idle.
+     - channel bench ``test=relock``, ``test=relock_next``; top bench;
+       ``make check-scan``
+   * - W2
+     - The mixer's products, clocked only while ``locked``, keep a product
+       from the relock cycle across the unlock and feed it to the sum
+       register after the next lock.
+     - medium
+     - None in the RTL: the channel's output register is zero until ``o[0]``
+       (``lock_age`` of 24), by which time the products have been reloaded.
+       The specification says so.
+     - channel bench ``test=relock``, ``test=relock_next``, ``test=lock``
+   * - W3
+     - A gate forced open only by its level's reset clear would miss the
+       combined clear of ``config_transfer``.
+     - medium
+     - None needed: the transfer's payload and answer registers have no
+       clear in either release and are read only with their strobes, so
+       their gates follow the strobes alone.
+     - top bench reset runs
+   * - W4
+     - The copy of ``nco_freq`` loaded only when the port differs stays
+       unknown for ever in a four-state simulation in which the core leaves
+       reset before the cfg domain, since the compare is then unknown.
+     - low
+     - Its gate is also open while the channel is disabled, so the copy is
+       reloaded from a known port before the channel runs.
+     - ``make check-xprop``
+   * - W5
+     - A spare flop with a tied clock is an unclocked register for the timer,
+       and a scan flop off every chain fails the project's chain check.
+     - medium
+     - The spare flop and gate take the level's clock; the flop is held in
+       reset and the scan checks leave out the ``spare_`` cells.
+     - sign-off ``constrained``; ``make check-scan``;
+       ``flow/check_floorplan.tcl``
+   * - W6
+     - The interface gave ``scan_mode`` as the channel's clock-gate test
+       enable, the specification ``scan_en``. Capture patterns built on one
+       would fail on the other.
+     - low
+     - Every gate, the Farrow's included, takes ``scan_en``; the interface's
+       port table is corrected.
+     - ``make check-scan``
+   * - W7
+     - A gate that drives a full leaf of eight flops and 100 um of wire has
+       0.30 ns of delay at the slow corner and 163 ps of slew at the typical
+       corner, over the 150 ps limit.
+     - low
+     - The tree builder puts a buffer tree below each gate, so a gate drives
+       buffers; the gates' slew is judged with the other clock pins.
+     - sign-off ``clocks``
+   * - W8
+     - The savings counted the whole tree's share per gated flop, although
+       the tree above a gate still toggles, and the mixer gate saves nothing
+       while a channel is locked.
+     - low
+     - The plan now counts only the clock pin and the leaf buffers below a
+       gate, and the mixer only for the quarter of the workload in which the
+       channel is disabled: 132 mW for the block.
+     - sign-off ``power`` of the release run
+   * - W9
+     - Four channels at their goal and the top at its target give 140.6 mW,
+       so the block goal of 173.0 mW alone would let a channel reach
+       35.6 mW.
+     - low
+     - The channel has its own goal of 30.0 mW beside the block's 173.0 mW,
+       which is the customer's figure of 10% below release 1.1; both are
+       judged.
+     - sign-off ``goals`` at both levels
+
 Known weaknesses
 ================
 

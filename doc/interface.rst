@@ -253,8 +253,8 @@ Port                      Dir  Width  Function
 ========================  ===  =====  ===========================================================
 ``clk``                   in   1      ``clk_core`` in func, ``scan_clk`` in shift
 ``rst_n``                 in   1      synchronized core reset, retimed inside
-``scan_mode``             in   1      reset bypass and clock-gate test enable
-``scan_en``               in   1      shift enable
+``scan_mode``             in   1      reset bypass
+``scan_en``               in   1      shift enable and clock-gate test enable
 ``scan_in``               in   4      chain inputs
 ``scan_out``              out  4      chain outputs
 ``enable``                in   1      channel enable

@@ -727,11 +727,12 @@ and HB2 twice, yet both are clocked every cycle.
 Fixes
 -----
 
-Each fix below answers one of those figures. Savings were estimated from the
-breakdown, at about 5 uW a flop for its own clock pin and 2.4 uW a flop for
-its share of a tree of ``sg13g2_buf_4``; the tree's own saving was measured
-by building the tree again on release 1.1's placed databases (trial t18 in the
-run table).
+Each fix below answers one of those figures. The tree's saving was measured
+by building the tree again on release 1.1's placed databases (trial t18 in
+the run table). A gated register saves about 5 uW of its own clock pin, and
+the leaf buffers below its gate about 1 uW more, in the share of cycles that
+its gate is shut; the gate's own clock pin and the tree above it still
+toggle every cycle.
 
 ====  ==========================================================  ===========  ===========
 Fix   Change                                                       Channel      Top (own)
@@ -739,22 +740,24 @@ Fix   Change                                                       Channel      
 P1    clock trees of ``sg13g2_buf_4``, with an ``sg13g2_buf_8``    -8.4 mW      -7.4 mW
       root; the top's channel trunk and branches of
       ``sg13g2_buf_8``
-P2    HB1 registers behind gates: history and pre-adds on the      -3.0 mW
+P2    HB1 registers behind gates: history and pre-adds on the      -2.5 mW
       input strobe, the carry-save pair one cycle later, the
       output on its two loads
-P3    HB2 registers behind gates in the same way, at half rate     -1.5 mW
-P4    table-port request registers behind the request, and the     -0.5 mW
+P3    HB2 registers behind gates in the same way, at half rate     -1.1 mW
+P4    table-port request registers behind the request, and the     -0.4 mW
       channel's copy of ``nco_freq`` loaded only when it differs
-P5    mixer products behind ``locked``, so an idle channel stops   -0.5 mW
-      clocking them
-P6    register file settings behind their writes, the transfer's                 -2.5 mW
+      or the channel is disabled
+P5    mixer products behind ``locked``, so an idle channel stops   -0.4 mW
+      clocking them (the channel's workload leaves it disabled
+      for a quarter of its window)
+P6    register file settings behind their writes, the transfer's                 -1.7 mW
       payload and answer behind their strobes, the estimator's
       error pipeline behind its valid bits, the loop filter's
       serial multiplier while it is idle
 ====  ==========================================================  ===========  ===========
 
-The sum is -13.9 mW a channel and -9.9 mW at the top, so the design target
-is 26.6 mW a channel and 20.6 mW of the top's own, 127 mW for the block. The
+The sum is -12.8 mW a channel and -9.1 mW at the top, so the design target
+is 27.7 mW a channel and 21.4 mW of the top's own, 132 mW for the block. The
 goals, with room for estimates that prove high, are 30.0 mW a channel and
 173.0 mW for the block, 10% below release 1.1.
 
@@ -776,15 +779,22 @@ a synchronous or asynchronous clear reaches every register on a clock edge
 even from a random power-up state. The enables are chosen so that the
 registers behind them take exactly the values they took before at every
 cycle in which a later stage reads them, so the ports see no change in any
-cycle. While a channel is unlocked its filters are held by their
-asynchronous clear, so their gates may stay shut.
+cycle. While a channel is unlocked, the Farrow and both half-bands are held
+by their own asynchronous clear, which is the channel's reset clear and
+``locked`` together (``scan_mode`` keeps only the reset clear, so shifted data
+in ``locked`` never clears them). Their gates may stay shut then, because the
+clear needs no edge. The mixer's products may hold a value from before an
+unlock, but the channel's output register is zero until ``o[0]``, by which
+time the products have been reloaded 24 times.
 
 No scheduled pin sits behind a new gate: the SRAM clock pins, the channel's
 loop-input registers and the estimator's capture registers keep their
 branches, so the skew schedule, the insertion delays and the channel pin
 match are built as before. A gate adds one cell to its registers' clock
-path, about 0.15 ns at the slow corner, and the tree builder balances the
-gated branches against the free ones. The ``clk_cfg`` tree is still brought
+path, about 0.15 ns at the slow corner when it drives one buffer, and the
+tree builder puts a buffer tree below each gate and balances the gated
+branches against the free ones. The gate's slew is judged with the other
+clock pins. The ``clk_cfg`` tree is still brought
 to the core registers' mean arrival. Hold at the gated leaves is judged at
 the fast corner like any other register.
 
@@ -808,13 +818,19 @@ Cell                        Count  Use
 ``sg13g2_slgcp_1``          1      a clock gate
 ==========================  =====  ==========================================
 
-The spares are placed after global placement, before detailed placement, so
-they legalize with the design. Their inputs are tied to ground through the
-cluster's own ``sg13g2_tielo`` cell and their outputs are left open, and they
-are marked ``dont_touch``, so no repair moves, sizes or removes them. The
-spare flop's clock input is tied low like its other inputs, so it draws no
-clock power and has no timing path. The spares carry the name prefix
-``spare_``, and the integration notes list them by level, kind and location.
+The spares are placed after global placement and the scan stitching, before
+detailed placement, so they legalize with the design. Their inputs are tied
+to ground through the cluster's own ``sg13g2_tielo`` cells, eight pins to a
+cell, and their outputs are left open. The flop and the clock gate take the
+level's clock on their clock inputs instead, because a register with a tied
+clock is an unclocked endpoint for the timer, and the tree builder treats
+them as sinks. Every spare but the flop is marked ``dont_touch``, so no
+repair moves, sizes or removes it; the flop stays free, because the tree
+builder stops at a ``dont_touch`` sink, and no repair has a reason to touch a
+flop with no path. The flop is held in reset and joins no chain, so the
+project's scan checks leave out the ``spare_`` cells. The spares carry the
+name prefix ``spare_``, and the integration notes list them by level, kind
+and location.
 
 A metal-only change takes the nearest cluster's cells: the change's routing
 cuts a spare input from the tie net and connects it, and drives the new
