@@ -1,10 +1,14 @@
 // Complex mixer: (I + jQ)(cos + j sin), rounded and saturated to 18 bits. The
 // four products are reduced to carry-save pairs and registered, and the second
 // cycle adds the pairs, rounds and saturates. Keeping the carry chain out of
-// the multiply stage holds both stages well inside the clock period.
+// the multiply stage holds both stages well inside the clock period. Both
+// stages are clocked only while the channel is locked, since its output is
+// zero until they have been refilled after a lock.
 module complex_mixer (
   input  logic               clk,
   input  logic               clear_n,
+  input  logic               test_enable,
+  input  logic               run,
   input  logic signed [17:0] in_i,
   input  logic signed [17:0] in_q,
   input  logic signed [15:0] sine,
@@ -41,6 +45,16 @@ module complex_mixer (
   endfunction
 
   localparam int LEVELS = tree_levels();
+
+  // Clock gate, open during the reset clear as in the filters
+  logic run_clock;
+
+  clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (run || !clear_n),
+    .test_enable (test_enable),
+    .gated_clock (run_clock)
+  );
 
   // Products i_cos, q_sin, i_sin, q_cos
   logic signed [17:0] multiplicand [4];
@@ -99,7 +113,7 @@ module complex_mixer (
       end
     end
 
-    always_ff @(posedge clk or negedge clear_n) begin
+    always_ff @(posedge run_clock or negedge clear_n) begin
       if (!clear_n) begin
         product_sum[p] <= '0;
         product_carry[p] <= '0;
@@ -132,7 +146,7 @@ module complex_mixer (
       next_q = {rounded_q[19], {17{!rounded_q[19]}}};
   end
 
-  always_ff @(posedge clk or negedge clear_n) begin
+  always_ff @(posedge run_clock or negedge clear_n) begin
     if (!clear_n) begin
       out_i <= '0;
       out_q <= '0;

@@ -3,7 +3,8 @@
 // then INPUT_PERIOD/2 cycles later the centre tap w[n-(K-1)]. The products are
 // canonic signed digit terms that meet in one carry-save tree per rail, and
 // the carry chain, rounding and saturation take the next cycle, so the
-// interpolated sample leaves three cycles after its input strobe.
+// interpolated sample leaves three cycles after its input strobe. Each stage
+// is clocked only in the cycle whose result the next stage reads.
 module halfband_interpolator
   import mcc_pkg::*;
 #(
@@ -12,6 +13,8 @@ module halfband_interpolator
 ) (
   input  logic               clk,
   input  logic               clear_n,
+  input  logic               reset_clear_n,
+  input  logic               test_enable,
   input  logic               in_valid,
   input  logic signed [17:0] in_i,
   input  logic signed [17:0] in_q,
@@ -121,6 +124,40 @@ module halfband_interpolator
   assign even_load = valid_delay[2];
   assign pass_load = valid_delay[PASS_DELAY];
 
+  // Clock gates. The history and the pre-adds load at the input strobe, the
+  // carry-save pair a cycle later and the output at its two loads. Each gate
+  // is also open while the channel's reset clear is low, so that the filter
+  // clear reaches every register on a clock edge even from a random start.
+  logic input_clock;
+  logic tree_clock;
+  logic output_clock;
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (in_valid || !reset_clear_n),
+    .test_enable (test_enable),
+    .gated_clock (input_clock)
+  );
+
+  clock_gate u_tree_gate (
+    .clk         (clk),
+    .enable      (valid_delay[1] || !reset_clear_n),
+    .test_enable (test_enable),
+    .gated_clock (tree_clock)
+  );
+
+  // With an input every other cycle the output loads in every cycle
+  if (INPUT_PERIOD > 2) begin : g_output_gate
+    clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (even_load || pass_load || !reset_clear_n),
+      .test_enable (test_enable),
+      .gated_clock (output_clock)
+    );
+  end else begin : g_output_clock
+    assign output_clock = clk;
+  end
+
   // Datapath, one copy per rail
   logic signed [17:0] rail_in [2];
   logic signed [17:0] rail_out [2];
@@ -141,7 +178,7 @@ module halfband_interpolator
     logic signed [17:0] even_sample;
     logic signed [17:0] centre_tap;
 
-    always_ff @(posedge clk or negedge clear_n) begin
+    always_ff @(posedge input_clock or negedge clear_n) begin
       if (!clear_n) begin
         for (int k = 0; k < HISTORY_LENGTH; k++)
           history[k] <= '0;
@@ -159,7 +196,7 @@ module halfband_interpolator
         tap[k] = history[k-1];
     end
 
-    always_ff @(posedge clk or negedge clear_n) begin
+    always_ff @(posedge input_clock or negedge clear_n) begin
       if (!clear_n) begin
         for (int i = 0; i < K; i++)
           pre_sum[i] <= '0;
@@ -211,7 +248,7 @@ module halfband_interpolator
       end
     end
 
-    always_ff @(posedge clk or negedge clear_n) begin
+    always_ff @(posedge tree_clock or negedge clear_n) begin
       if (!clear_n) begin
         sum_reg <= '0;
         carry_reg <= '0;
@@ -242,7 +279,7 @@ module halfband_interpolator
         even_sample = total_high[17:0];
     end
 
-    always_ff @(posedge clk or negedge clear_n) begin
+    always_ff @(posedge output_clock or negedge clear_n) begin
       if (!clear_n)
         rail_out[r] <= '0;
       else if (even_load)

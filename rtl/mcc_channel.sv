@@ -148,34 +148,41 @@ module mcc_channel #(
         .TAPS         (HB1_TAPS),
         .INPUT_PERIOD (4)
     ) u_hb1 (
-        .clk       (clk),
-        .clear_n   (filter_clear_n),
-        .in_valid  (phase == 2'd0),
-        .in_i      (farrow_i),
-        .in_q      (farrow_q),
-        .out_valid (hb1_valid),
-        .out_i     (hb1_i),
-        .out_q     (hb1_q)
+        .clk           (clk),
+        .clear_n       (filter_clear_n),
+        .reset_clear_n (clear_n),
+        .test_enable   (test_enable),
+        .in_valid      (locked && phase == 2'd0),
+        .in_i          (farrow_i),
+        .in_q          (farrow_q),
+        .out_valid     (hb1_valid),
+        .out_i         (hb1_i),
+        .out_q         (hb1_q)
     );
 
     halfband_interpolator #(
         .TAPS         (11),
         .INPUT_PERIOD (2)
     ) u_hb2 (
-        .clk       (clk),
-        .clear_n   (filter_clear_n),
-        .in_valid  (hb1_valid),
-        .in_i      (hb1_i),
-        .in_q      (hb1_q),
-        .out_valid (),
-        .out_i     (hb2_i),
-        .out_q     (hb2_q)
+        .clk           (clk),
+        .clear_n       (filter_clear_n),
+        .reset_clear_n (clear_n),
+        .test_enable   (test_enable),
+        .in_valid      (hb1_valid),
+        .in_i          (hb1_i),
+        .in_q          (hb1_q),
+        .out_valid     (),
+        .out_i         (hb2_i),
+        .out_q         (hb2_q)
     );
 
     // NCO and mixer. nco_freq is registered first, because the accumulator
     // adds it within its own one-cycle loop and the port budget leaves no time
-    // for that.
+    // for that. The copy is clocked only when the port differs from it, and
+    // in every cycle while the channel is disabled, so that a copy that is
+    // unknown in a four-state simulation is reloaded before the channel runs.
     logic [31:0] freq;
+    logic        freq_clock;
     logic [15:0] sine;
     logic [15:0] cosine;
     logic [17:0] mixer_i;
@@ -184,6 +191,7 @@ module mcc_channel #(
     nco u_nco (
         .clk               (clk),
         .clear_n           (clear_n),
+        .test_enable       (test_enable),
         .hold_n            (hold_n),
         .enable            (enable),
         .run               (nco_run),
@@ -200,7 +208,14 @@ module mcc_channel #(
         .cosine            (cosine)
     );
 
-    always_ff @(posedge clk or negedge clear_n) begin
+    clock_gate u_freq_gate (
+        .clk         (clk),
+        .enable      (freq != nco_freq || !enable || !clear_n),
+        .test_enable (test_enable),
+        .gated_clock (freq_clock)
+    );
+
+    always_ff @(posedge freq_clock or negedge clear_n) begin
         if (!clear_n)
             freq <= '0;
         else
@@ -208,14 +223,16 @@ module mcc_channel #(
     end
 
     complex_mixer u_mixer (
-        .clk     (clk),
-        .clear_n (clear_n),
-        .in_i    (hb2_i),
-        .in_q    (hb2_q),
-        .sine    (sine),
-        .cosine  (cosine),
-        .out_i   (mixer_i),
-        .out_q   (mixer_q)
+        .clk         (clk),
+        .clear_n     (clear_n),
+        .test_enable (test_enable),
+        .run         (locked),
+        .in_i        (hb2_i),
+        .in_q        (hb2_q),
+        .sine        (sine),
+        .cosine      (cosine),
+        .out_i       (mixer_i),
+        .out_q       (mixer_q)
     );
 
     // Channel output

@@ -10,6 +10,7 @@
 module nco (
   input  logic               clk,
   input  logic               clear_n,
+  input  logic               test_enable,
   input  logic               hold_n,
   input  logic               enable,
   input  logic               run,
@@ -41,9 +42,9 @@ module nco (
       phase <= next_phase;
   end
 
-  // Table port requests. The fields are registered every cycle without an
-  // enable, because only the copy taken in the request cycle is used. A
-  // request is refused while enable is high and answered four cycles later.
+  // Table port requests. The fields are clocked only in the request cycle,
+  // because only that copy is used. A request is refused while enable is high
+  // and answered four cycles later.
   logic        access_pending;
   logic        access_refused;
   logic        access_write;
@@ -54,17 +55,32 @@ module nco (
   logic [3:2]  error_delay;
   logic [3:2]  read_delay;
 
+  logic        request_clock;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (table_request || !clear_n),
+    .test_enable (test_enable),
+    .gated_clock (request_clock)
+  );
+
   always_ff @(posedge clk or negedge clear_n) begin
     if (!clear_n) begin
       access_pending <= 1'b0;
       access_refused <= 1'b0;
+    end else begin
+      access_pending <= table_request && hold_n && !enable;
+      access_refused <= table_request && hold_n && enable;
+    end
+  end
+
+  always_ff @(posedge request_clock or negedge clear_n) begin
+    if (!clear_n) begin
       access_write <= 1'b0;
       access_address <= '0;
       access_data <= '0;
       access_byte_enable <= '0;
     end else begin
-      access_pending <= table_request && hold_n && !enable;
-      access_refused <= table_request && hold_n && enable;
       access_write <= table_write;
       access_address <= table_address;
       access_data <= table_write_data;
