@@ -119,7 +119,7 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[string match sg13g2_fill* $name] || [string match sg13g2_decap* $name]} continue
   set cell_area [expr {$cell_area + [area_um2 [$inst getBBox]]}]
-  if {[string match sg13g2_sdf* $name]} { incr scan_flops }
+  if {[string match sg13g2_sdf* $name] && ![string match spare_* [$inst getName]]} { incr scan_flops }
   if {[string match sg13g2_df* $name]} {
     incr plain_flops
     if {$plain_flops <= 5} { puts "  plain flop [$inst getName] ($name)" }

@@ -3,9 +3,14 @@
 # Clock tree
 # The cell library's fanout limit of 8 holds on the clock too. Repair waits
 # for the scheduled offsets and for the constraints read against the tree.
-export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+# Without a buffer list the tree builder characterizes only sg13g2_buf_16,
+# which took 13.6 of a channel's 14.0 mW of clock power in release 1.1. A leaf
+# drives at most eight flops within 60 um, so sg13g2_buf_4 serves the whole
+# tree below an sg13g2_buf_8 root. CTS_ARGS replaces the flow's own flags, so
+# they are all given here.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -buf_list sg13g2_buf_4 -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05

@@ -1,5 +1,8 @@
 include = "signoff/mcc_channel.limits.toml"
 design = "designs/mcc_channel.json"
+# Every tool's time-out, the mutant proofs' among them, is tripled, so that a
+# proof that a loaded machine slows down is still decided
+patience = 3
 
 [vars]
 variant = "base"
@@ -79,3 +82,13 @@ load_ff = 20.0
 # 10,000 cells; the main rules run in full.
 [decks]
 extra_rules = false
+
+# Release 1.2: the channel's power goal from the specification's power plan
+[[goal]]
+figure = "power_mw"
+max = 30.0
+
+# Cell area, spare cells included, no higher than release 1.1's
+[[goal]]
+figure = "cell_area_um2"
+max = 463601

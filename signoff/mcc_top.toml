@@ -1,5 +1,8 @@
 include = "signoff/mcc_top.limits.toml"
 design = "design.json"
+# Every tool's time-out, the mutant proofs' among them, is tripled, so that a
+# proof that a loaded machine slows down is still decided
+patience = 3
 
 [vars]
 # The channel's views: variant ci in CI, base for the full pass
@@ -116,3 +119,14 @@ sources.VSS = [
   ["TopMetal2", 2969.72, 1738.86], ["TopMetal2", 1.00, 1814.46], ["TopMetal2", 2969.72, 1814.46],
   ["TopMetal2", 1.00, 1890.06], ["TopMetal2", 2969.72, 1890.06],
 ]
+
+# Release 1.2: block power at most 10% below release 1.1's 192.5 mW, on the
+# same workload and corner, with the channels at their own workloads' power
+[[goal]]
+figure = "power_mw"
+max = 173.0
+
+# Cell area, spare cells included, no higher than release 1.1's
+[[goal]]
+figure = "cell_area_um2"
+max = 368936

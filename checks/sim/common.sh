@@ -37,8 +37,9 @@ logic_netlist() {
 }
 
 # Instances of the masters that match an extended regular expression
+# Spare cells are left out: they join no chain until a metal change uses them
 count_cells() {
-  grep -cE "^[[:space:]]*($2)[[:space:]]+[^[:space:](]" "$1" || true
+  grep -E "^[[:space:]]*($2)[[:space:]]+[^[:space:](]" "$1" | grep -vcE "^[[:space:]]*[^[:space:]]+[[:space:]]+spare_" || true
 }
 
 # Both levels' netlists into the work folder, as channel and top

@@ -68,7 +68,11 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/fastroute.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.2
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/after_global_place.tcl
+# Spare cells, 1% of the logic cells, in bins of 200 um
+export SPARE_SHARE = 0.01
+export SPARE_BIN = 200
+export SPARE_CLOCK = u_core_clock_mux/u_mux/X
 export SCAN_CHAINS = clk_core:16,17 clk_cfg:18,19
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair_timing.tcl
 

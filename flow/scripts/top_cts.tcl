@@ -9,7 +9,8 @@ set ::clock_tree_built 1
 # Channel branch
 # A trunk buffer at the spine's centre feeds one buffer at each channel's
 # clock pin. The four channels are mirrored copies around the centre, so
-# the four branches match by construction.
+# the four branches match by construction. Each stage drives at most 150 um
+# of wire and one buffer, which sg13g2_buf_8 does within the slew limit.
 set block [ord::get_db_block]
 set root [[$block findInst u_core_clock_mux/u_mux] findITerm X]
 set channels {}
@@ -23,7 +24,7 @@ foreach channel $channels {
   incr x [expr {([$box xMin] + [$box xMax]) / 2}]
   incr y [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
 set trunk [odb::dbInst_create $block $buffer_master channel_clock_trunk]
 $trunk setLocation [expr {$x / [llength $channels]}] [expr {$y / [llength $channels]}]
 $trunk setPlacementStatus PLACED
@@ -45,10 +46,10 @@ foreach channel $channels {
 }
 
 # Repeaters every 150 um on the trunk's wire from the root, and on each branch
-clock_repeat [$trunk findITerm A] sg13g2_buf_16 150 channel_clock_trunk
+clock_repeat [$trunk findITerm A] sg13g2_buf_8 150 channel_clock_trunk
 foreach channel $channels {
   set branch [$block findInst [$channel getName]_clock_buffer]
-  clock_repeat [$branch findITerm A] sg13g2_buf_16 150 [$channel getName]_clock
+  clock_repeat [$branch findITerm A] sg13g2_buf_8 150 [$channel getName]_clock
 }
 detailed_placement
 clock_refresh
