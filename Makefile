@@ -35,9 +35,10 @@ ci:
 # checks and the hand-off set. The routed channel goes through the timing ECO
 # stage (variant VARIANT_eco), and the top is built on that channel's views.
 # A release run reads the figures that the whole run of its level has just
-# recorded, so it starts after that one. At most 14 threads run at once,
-# because the mutant proofs have a CPU-time budget and a loaded machine can
-# leave one undecided. The antenna check reads the top's routed GDS. A failing
+# recorded, so it starts after that one. At most 14 threads run at once, and
+# the top's release run has the machine to itself, because the mutant proofs
+# have a time budget and a loaded machine left one undecided in release 1.0's
+# run r13; both configurations also triple the budget (patience). The antenna check reads the top's routed GDS. A failing
 # step after the flow doesn't stop the later ones; the target fails at the end.
 VARIANT ?= base
 SIGNOFF_OUT ?= build/signoff
@@ -72,15 +73,23 @@ signoff:
 	wait $$channel_release || status=1; \
 	cat $(SIGNOFF_OUT)/mcc_channel_release.log; \
 	$(SIGNOFF) run signoff/mcc_top.toml $(TOP_SIGNOFF_VARS) -j 8 --release \
-	  --out $(SIGNOFF_OUT)/mcc_top_release > $(SIGNOFF_OUT)/mcc_top_release.log 2>&1 & \
-	top_release=$$!; \
+	  --out $(SIGNOFF_OUT)/mcc_top_release || status=1; \
 	$(MAKE) check-antenna ANTENNA_GDS=$(TOP_FINAL)/6_final.gds || status=1; \
-	wait $$top_release || status=1; \
-	cat $(SIGNOFF_OUT)/mcc_top_release.log; \
 	$(MAKE) check-scan check-xprop check-static CHANNEL_VARIANT=$(SIGNED) TOP_VARIANT=$(SIGNED) RUN=$(VARIANT) \
 	  SIGNOFF_CHANNEL_OUT=$(abspath $(SIGNOFF_OUT))/mcc_channel SIGNOFF_TOP_OUT=$(abspath $(SIGNOFF_OUT))/mcc_top || status=1; \
 	$(MAKE) handoff check-handoff VARIANT=$(VARIANT) SIGNOFF_OUT=$(SIGNOFF_OUT) SKEW_SCHEDULE_REQUIRED=1 || status=1; \
+	$(MAKE) spare-list VARIANT=$(VARIANT) || status=1; \
 	exit $$status
+
+# Spare cells of both routed levels, by cluster, for the integration notes
+SPARE_LIST = build/checks/spares
+.PHONY: spare-list
+spare-list:
+	mkdir -p $(SPARE_LIST)
+	ROUTED_DB=$(CHANNEL_FINAL)/6_final.odb OUTPUT=$(SPARE_LIST)/mcc_channel.rst \
+	  openroad -threads 1 -no_init -no_splash -exit flow/scripts/spare_list.tcl
+	ROUTED_DB=$(TOP_FINAL)/6_final.odb OUTPUT=$(SPARE_LIST)/mcc_top.rst \
+	  openroad -threads 1 -no_init -no_splash -exit flow/scripts/spare_list.tcl
 
 # Views for chip integration, from the release databases and sign-off's
 # parasitics, with a manifest. The set is checked by check-handoff.
