@@ -1,5 +1,11 @@
 # Settings shared by both levels, from the clock tree on
 
+# Parasitics
+# The platform's layer RC gives Metal4, Metal5 and TopMetal1 too little
+# capacitance, vias a tenth of their resistance and no slow-corner scale, so
+# its estimates read up to 1.1 ns better than sign-off on the top's long nets.
+export LAYER_PARASITICS_FILE = $(FLOW_PROJECT)/flow/scripts/layer_rc.tcl
+
 # Clock tree
 # The cell library's fanout limit of 8 holds on the clock too. Repair waits
 # for the scheduled offsets and for the constraints read against the tree.

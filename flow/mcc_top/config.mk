@@ -83,11 +83,9 @@ include $(PROJECT_ROOT)/flow/common.mk
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 export CHANNEL_INSERTION = $(CHANNEL_RESULTS)/mcc_channel_insertion_slow.txt
-# Repair margins for the top's long nets. In r07 the AXI read decode met
-# +0.116 ns with global-route parasitics and missed by 0.505 ns once
-# extracted, so setup is repaired to 0.6 ns before routing. Hold keeps a
-# little more than the channel for the shift paths from the AXI pins.
-export SETUP_SLACK_MARGIN = 0.6
+# Hold keeps a little more than the channel for the shift paths from the AXI
+# pins. Setup keeps the common margin: with layer_rc.tcl the flow's estimate
+# of the AXI read decode no longer reads 0.9 ns better than sign-off.
 export HOLD_SLACK_MARGIN = 0.08
 
 # Routing
