@@ -8,6 +8,7 @@ module axil_regfile (
     input  logic             clk,
     input  logic             hold_n,
     input  logic             clear_n,
+    input  logic             test_enable,
 
     // AXI4-Lite slave
     input  logic [15:0]      s_axil_awaddr,
@@ -185,62 +186,177 @@ module axil_regfile (
     assign nco_merged = merge_bytes(nco_freq[write_decode.channel], s_axil_wdata, s_axil_wstrb);
     assign target_merged = merge_bytes({8'd0, target[write_decode.channel]}, s_axil_wdata, s_axil_wstrb);
 
-    always_ff @(posedge clk) begin
+    // Settings clock gates
+    // A gate opens on the write of its own register, and stays open while
+    // clear_n is low so that the clear reaches the register from any state.
+    logic control_clock;
+    logic frame_length_clock;
+    logic ref_config_clock;
+    logic lock_window_clock;
+    logic kp_clock;
+    logic ki_clock;
+
+    clock_gate u_control_gate (
+        .clk         (clk),
+        .enable      ((write_accept & write_decode.select_control) || !clear_n),
+        .test_enable (test_enable),
+        .gated_clock (control_clock)
+    );
+
+    clock_gate u_frame_length_gate (
+        .clk         (clk),
+        .enable      ((write_accept & write_decode.select_frame_length) || !clear_n),
+        .test_enable (test_enable),
+        .gated_clock (frame_length_clock)
+    );
+
+    clock_gate u_ref_config_gate (
+        .clk         (clk),
+        .enable      ((write_accept & write_decode.select_ref_config) || !clear_n),
+        .test_enable (test_enable),
+        .gated_clock (ref_config_clock)
+    );
+
+    clock_gate u_lock_window_gate (
+        .clk         (clk),
+        .enable      ((write_accept & write_decode.select_lock_window) || !clear_n),
+        .test_enable (test_enable),
+        .gated_clock (lock_window_clock)
+    );
+
+    clock_gate u_kp_gate (
+        .clk         (clk),
+        .enable      ((write_accept & write_decode.select_kp) || !clear_n),
+        .test_enable (test_enable),
+        .gated_clock (kp_clock)
+    );
+
+    clock_gate u_ki_gate (
+        .clk         (clk),
+        .enable      ((write_accept & write_decode.select_ki) || !clear_n),
+        .test_enable (test_enable),
+        .gated_clock (ki_clock)
+    );
+
+    // Global settings
+    always_ff @(posedge control_clock) begin
         if (!clear_n) begin
             enable <= 4'h0;
             mute <= 4'hF;
             loop_enable <= 4'h0;
             out_shift <= 2'd0;
+        end else begin
+            enable <= control_merged[3:0];
+            mute <= control_merged[11:8];
+            loop_enable <= control_merged[19:16];
+            out_shift <= control_merged[25:24];
+        end
+    end
+
+    always_ff @(posedge frame_length_clock) begin
+        if (!clear_n) begin
             frame_length <= 24'h12_C000;
+        end else begin
+            frame_length <= frame_length_merged[23:0];
+        end
+    end
+
+    always_ff @(posedge ref_config_clock) begin
+        if (!clear_n) begin
             ref_window <= 8'h08;
             ref_lost_limit <= 8'h04;
+        end else begin
+            ref_window <= ref_config_merged[7:0];
+            ref_lost_limit <= ref_config_merged[15:8];
+        end
+    end
+
+    always_ff @(posedge lock_window_clock) begin
+        if (!clear_n) begin
             lock_window <= 24'h00_0100;
+        end else begin
+            lock_window <= lock_window_merged[23:0];
+        end
+    end
+
+    always_ff @(posedge kp_clock) begin
+        if (!clear_n) begin
             loop_kp <= 16'h0000;
+        end else begin
+            loop_kp <= kp_merged[15:0];
+        end
+    end
+
+    always_ff @(posedge ki_clock) begin
+        if (!clear_n) begin
             loop_ki <= 16'h0000;
-            delay <= '0;
-            nco_freq <= '0;
-            target <= '0;
-        end else if (write_accept) begin
-            if (write_decode.select_control) begin
-                enable <= control_merged[3:0];
-                mute <= control_merged[11:8];
-                loop_enable <= control_merged[19:16];
-                out_shift <= control_merged[25:24];
-            end
+        end else begin
+            loop_ki <= ki_merged[15:0];
+        end
+    end
 
-            if (write_decode.select_frame_length) begin
-                frame_length <= frame_length_merged[23:0];
-            end
+    // Channel settings
+    // Each carrier's registers are declared in its generate block and drive
+    // the packed outputs, since one array cannot be driven from four clocks.
+    for (genvar k = 0; k < 4; k++) begin : g_channel
+        logic        write_channel;
+        logic        delay_clock;
+        logic        nco_clock;
+        logic        target_clock;
+        logic [25:0] delay_value;
+        logic [31:0] nco_value;
+        logic [23:0] target_value;
 
-            if (write_decode.select_ref_config) begin
-                ref_window <= ref_config_merged[7:0];
-                ref_lost_limit <= ref_config_merged[15:8];
-            end
+        assign write_channel = write_accept & (write_decode.channel == 2'(k));
 
-            if (write_decode.select_lock_window) begin
-                lock_window <= lock_window_merged[23:0];
-            end
+        clock_gate u_delay_gate (
+            .clk         (clk),
+            .enable      ((write_channel & write_decode.select_delay) || !clear_n),
+            .test_enable (test_enable),
+            .gated_clock (delay_clock)
+        );
 
-            if (write_decode.select_kp) begin
-                loop_kp <= kp_merged[15:0];
-            end
+        clock_gate u_nco_gate (
+            .clk         (clk),
+            .enable      ((write_channel & write_decode.select_nco) || !clear_n),
+            .test_enable (test_enable),
+            .gated_clock (nco_clock)
+        );
 
-            if (write_decode.select_ki) begin
-                loop_ki <= ki_merged[15:0];
-            end
+        clock_gate u_target_gate (
+            .clk         (clk),
+            .enable      ((write_channel & write_decode.select_target) || !clear_n),
+            .test_enable (test_enable),
+            .gated_clock (target_clock)
+        );
 
-            if (write_decode.select_delay) begin
-                delay[write_decode.channel] <= delay_merged[25:0];
-            end
-
-            if (write_decode.select_nco) begin
-                nco_freq[write_decode.channel] <= nco_merged;
-            end
-
-            if (write_decode.select_target) begin
-                target[write_decode.channel] <= target_merged[23:0];
+        always_ff @(posedge delay_clock) begin
+            if (!clear_n) begin
+                delay_value <= '0;
+            end else begin
+                delay_value <= delay_merged[25:0];
             end
         end
+
+        always_ff @(posedge nco_clock) begin
+            if (!clear_n) begin
+                nco_value <= '0;
+            end else begin
+                nco_value <= nco_merged;
+            end
+        end
+
+        always_ff @(posedge target_clock) begin
+            if (!clear_n) begin
+                target_value <= '0;
+            end else begin
+                target_value <= target_merged[23:0];
+            end
+        end
+
+        assign delay[k] = delay_value;
+        assign nco_freq[k] = nco_value;
+        assign target[k] = target_value;
     end
 
     // Read value

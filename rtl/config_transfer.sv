@@ -11,6 +11,7 @@ module config_transfer (
     input  logic             cfg_clk,
     input  logic             cfg_hold_n,
     input  logic             cfg_clear_n,
+    input  logic             test_enable,
 
     // Register file side, on cfg_clk
     input  logic             command_start,
@@ -83,19 +84,27 @@ module config_transfer (
         end
     end
 
-    // The payload has no clear. A channel may still be working on a table
-    // access when the cfg domain resets, and its inputs must not move then.
-    always_ff @(posedge cfg_clk) begin
-        if (command_start) begin
-            payload_table <= command_table;
-            payload_status <= command_status;
-            payload_clip <= command_clip;
-            payload_channel <= command_channel;
-            table_address <= command_address;
-            table_write <= command_write;
-            table_write_data <= command_write_data;
-            table_byte_enable <= command_byte_enable;
-        end
+    // The payload has no clear, and its gate stays shut through a reset. A
+    // channel may still be working on a table access when the cfg domain
+    // resets, and its inputs must not move then.
+    logic payload_clock;
+
+    clock_gate u_payload_gate (
+        .clk         (cfg_clk),
+        .enable      (command_start),
+        .test_enable (test_enable),
+        .gated_clock (payload_clock)
+    );
+
+    always_ff @(posedge payload_clock) begin
+        payload_table <= command_table;
+        payload_status <= command_status;
+        payload_clip <= command_clip;
+        payload_channel <= command_channel;
+        table_address <= command_address;
+        table_write <= command_write;
+        table_write_data <= command_write_data;
+        table_byte_enable <= command_byte_enable;
     end
 
     // Core half
@@ -145,11 +154,21 @@ module config_transfer (
         end
     end
 
-    always_ff @(posedge core_clk) begin
-        if (table_answer) begin
-            command_error <= table_error[payload_channel];
-            command_read_data <= table_read_data[payload_channel];
-        end
+    // Table answer
+    // No clear here either. The register file takes command_read_data after
+    // a STATUS or CLIP_COUNT write too, so it must keep the last answer.
+    logic answer_clock;
+
+    clock_gate u_answer_gate (
+        .clk         (core_clk),
+        .enable      (table_answer),
+        .test_enable (test_enable),
+        .gated_clock (answer_clock)
+    );
+
+    always_ff @(posedge answer_clock) begin
+        command_error <= table_error[payload_channel];
+        command_read_data <= table_read_data[payload_channel];
     end
 
     assign clip_clear = clip_pulse | !core_half_clear_n;

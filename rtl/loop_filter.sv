@@ -8,6 +8,7 @@
 module loop_filter (
     input  logic             clk,
     input  logic             clear_n,
+    input  logic             test_enable,
     input  logic             ref_locked,
     input  logic [3:0]       loop_enable,
     input  logic [15:0]      loop_kp,
@@ -52,6 +53,19 @@ module loop_filter (
         end
     end
 
+    // Multiplier clock gate
+    // The multiplier and update registers are only read from the cycle after
+    // the step machine leaves IDLE to the one after it returns, so they are
+    // clocked on the edge that leaves IDLE and in every other step.
+    logic multiplier_clock;
+
+    clock_gate u_multiplier_gate (
+        .clk         (clk),
+        .enable      (step != IDLE || |error_waiting || !clear_n),
+        .test_enable (test_enable),
+        .gated_clock (multiplier_clock)
+    );
+
     // Update sequence with the shared multiplier
     logic [1:0]         carrier;
     logic               apply;
@@ -83,7 +97,7 @@ module loop_filter (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge multiplier_clock) begin
         if (step == IDLE) begin
             carrier <= next_carrier;
             operand <= loop_error[next_carrier];
@@ -110,10 +124,10 @@ module loop_filter (
     logic               write_integral;
     logic               write_correction;
 
-    // base tracks I[carrier] as it will be after each edge, clears included,
-    // so in an update step base + product is exactly the sum the update needs.
-    // The saturated sum is written a cycle later.
-    always_ff @(posedge clk) begin
+    // While clocked, base tracks I[carrier] as it will be after each edge,
+    // clears included, so in an update step base + product is exactly the sum
+    // the update needs. The saturated sum is written a cycle later.
+    always_ff @(posedge multiplier_clock) begin
         if (!clear_n | !loop_enable[carrier]) begin
             base <= 32'sd0;
         end else begin
@@ -121,7 +135,9 @@ module loop_filter (
         end
 
         update_sum <= 33'(base) + 33'(accumulator);
+    end
 
+    always_ff @(posedge clk) begin
         if (!clear_n) begin
             write_integral <= 1'b0;
             write_correction <= 1'b0;

@@ -310,6 +310,7 @@ module mcc_top (
     timing_estimator u_estimator (
         .clk             (core_clk),
         .clear_n         (core_clear_n),
+        .test_enable     (scan_en),
         .tref_pulse      (tref_pulse),
         .frame_length    (frame_length),
         .ref_window      (ref_window),
@@ -334,6 +335,7 @@ module mcc_top (
     loop_filter u_loop (
         .clk           (core_clk),
         .clear_n       (core_clear_n),
+        .test_enable   (scan_en),
         .ref_locked    (ref_locked),
         .loop_enable   (loop_enable),
         .loop_kp       (loop_kp),
@@ -368,6 +370,7 @@ module mcc_top (
         .clk                 (cfg_clk),
         .hold_n              (cfg_hold_n),
         .clear_n             (cfg_clear_n),
+        .test_enable         (scan_en),
         .s_axil_awaddr       (s_axil_awaddr),
         .s_axil_awvalid      (s_axil_awvalid),
         .s_axil_awready      (s_axil_awready),
@@ -426,6 +429,7 @@ module mcc_top (
         .cfg_clk             (cfg_clk),
         .cfg_hold_n          (cfg_hold_n),
         .cfg_clear_n         (cfg_clear_n),
+        .test_enable         (scan_en),
         .command_start       (command_start),
         .command_table       (command_table),
         .command_status      (command_status),

@@ -8,6 +8,7 @@
 module timing_estimator (
     input  logic             clk,
     input  logic             clear_n,
+    input  logic             test_enable,
     input  logic             tref_pulse,
     input  logic [23:0]      frame_length,
     input  logic [7:0]       ref_window,
@@ -292,18 +293,30 @@ module timing_estimator (
     // Marker pick
     // The count and target are registered before the subtraction, which
     // keeps the priority pick and the wide mux out of the adder's cycle.
+    // Each stage's data is clocked only along with its valid bit, and is read
+    // only while that bit is set, so the gates change no loop error or flag.
     logic        selected_valid;
+    logic        selected_clock;
     logic [1:0]  selected_carrier;
     logic [15:0] selected_mu;
     logic [23:0] selected_count;
     logic [23:0] selected_target;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_selected_gate (
+        .clk         (clk),
+        .enable      (|marker_pending || !clear_n),
+        .test_enable (test_enable),
+        .gated_clock (selected_clock)
+    );
+
+    always_ff @(posedge selected_clock) begin
         selected_carrier <= next_carrier;
         selected_mu <= marker_mu[next_carrier];
         selected_count <= marker_count[next_carrier];
         selected_target <= target[next_carrier];
+    end
 
+    always_ff @(posedge clk) begin
         if (!clear_n) begin
             selected_valid <= 1'b0;
         end else begin
@@ -313,15 +326,25 @@ module timing_estimator (
 
     // Count difference
     logic               difference_valid;
+    logic               difference_clock;
     logic [1:0]         difference_carrier;
     logic [15:0]        difference_mu;
     logic signed [24:0] difference;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_difference_gate (
+        .clk         (clk),
+        .enable      (selected_valid || !clear_n),
+        .test_enable (test_enable),
+        .gated_clock (difference_clock)
+    );
+
+    always_ff @(posedge difference_clock) begin
         difference_carrier <= selected_carrier;
         difference_mu <= selected_mu;
         difference <= $signed({1'b0, selected_count}) - $signed({1'b0, selected_target});
+    end
 
+    always_ff @(posedge clk) begin
         if (!clear_n) begin
             difference_valid <= 1'b0;
         end else begin
@@ -331,19 +354,29 @@ module timing_estimator (
 
     // Half-frame compares
     logic               wrap_valid;
+    logic               wrap_clock;
     logic [1:0]         wrap_carrier;
     logic [15:0]        wrap_mu;
     logic signed [24:0] wrap_difference;
     logic               wrap_above;
     logic               wrap_below;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_wrap_gate (
+        .clk         (clk),
+        .enable      (difference_valid || !clear_n),
+        .test_enable (test_enable),
+        .gated_clock (wrap_clock)
+    );
+
+    always_ff @(posedge wrap_clock) begin
         wrap_carrier <= difference_carrier;
         wrap_mu <= difference_mu;
         wrap_difference <= difference;
         wrap_above <= difference >= upper_bound;
         wrap_below <= difference < lower_bound;
+    end
 
+    always_ff @(posedge clk) begin
         if (!clear_n) begin
             wrap_valid <= 1'b0;
         end else begin
@@ -353,11 +386,19 @@ module timing_estimator (
 
     // Wrapped to half a frame
     logic               offset_valid;
+    logic               offset_clock;
     logic [1:0]         offset_carrier;
     logic [15:0]        offset_mu;
     logic signed [24:0] offset;
 
-    always_ff @(posedge clk) begin
+    clock_gate u_offset_gate (
+        .clk         (clk),
+        .enable      (wrap_valid || !clear_n),
+        .test_enable (test_enable),
+        .gated_clock (offset_clock)
+    );
+
+    always_ff @(posedge offset_clock) begin
         offset_carrier <= wrap_carrier;
         offset_mu <= wrap_mu;
 
@@ -368,7 +409,9 @@ module timing_estimator (
         end else begin
             offset <= wrap_difference;
         end
+    end
 
+    always_ff @(posedge clk) begin
         if (!clear_n) begin
             offset_valid <= 1'b0;
         end else begin
