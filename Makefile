@@ -79,7 +79,17 @@ signoff:
 	  SIGNOFF_CHANNEL_OUT=$(abspath $(SIGNOFF_OUT))/mcc_channel SIGNOFF_TOP_OUT=$(abspath $(SIGNOFF_OUT))/mcc_top || status=1; \
 	$(MAKE) handoff check-handoff VARIANT=$(VARIANT) SIGNOFF_OUT=$(SIGNOFF_OUT) SKEW_SCHEDULE_REQUIRED=1 || status=1; \
 	$(MAKE) spare-list VARIANT=$(VARIANT) || status=1; \
+	$(MAKE) power-breakdown SIGNOFF_OUT=$(SIGNOFF_OUT) || status=1; \
 	exit $$status
+
+# Power by unit and group from sign-off's power step, both levels
+POWER_BREAKDOWN = build/checks/power
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(POWER_BREAKDOWN)
+	$(PYTHON) checks/static/power_breakdown.py $(SIGNOFF_OUT)/mcc_channel/power > $(POWER_BREAKDOWN)/mcc_channel.rst
+	$(PYTHON) checks/static/power_breakdown.py $(SIGNOFF_OUT)/mcc_top/power \
+	  --partition mcc_channel=$(SIGNOFF_OUT)/mcc_channel > $(POWER_BREAKDOWN)/mcc_top.rst
 
 # Spare cells of both routed levels, by cluster, for the integration notes
 SPARE_LIST = build/checks/spares
