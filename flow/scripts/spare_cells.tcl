@@ -101,7 +101,7 @@ foreach {key count} $placed {
         lappend insts $inst
         foreach iterm [$inst getITerms] {
           set mterm [$iterm getMTerm]
-          if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} continue
+          if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] in {POWER GROUND}} continue
           if {[$mterm getName] in $clock_pins} {
             $iterm connect $clock_net
           } else {
@@ -124,6 +124,15 @@ foreach {key count} $placed {
     }
     foreach inst $insts {
       if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} { $inst setDoNotTouch 1 }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "spare cells: [$inst getName]/[$mterm getName] is left open"
     }
   }
 }
