@@ -18,6 +18,12 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_b
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -buf_list sg13g2_buf_4 -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
+# Clock slew after the tree, at the slow corner with placement parasitics:
+# sign-off allows 150 ps at the typical corner, about 220 ps at the slow one.
+# In the first full run of the gated RTL (r19) 37 of the top's clock pins
+# behind gates passed sign-off's limit (up to 338 ps), on leaves that the tree
+# builder had sized for their own load only.
+export CLOCK_SLEW_LIMIT = 0.160
 export SETUP_SLACK_MARGIN = 0.1
 export HOLD_SLACK_MARGIN = 0.05
 

@@ -4,6 +4,7 @@ source [file join $::env(FLOW_PROJECT)/flow/scripts clock_schedule.tcl]
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 clock_refresh
+clock_slew_repair $::env(CLOCK_SLEW_LIMIT) tree
 
 # SRAM clocks early, for read data into the macros' capture registers
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK"]
@@ -18,6 +19,8 @@ detailed_placement
 clock_refresh
 schedule_report "SRAM A_CLK" $sram_clocks clk_core
 schedule_report "loop input registers" $loop_clocks clk_core
+
+clock_slew_repair $::env(CLOCK_SLEW_LIMIT) schedule
 
 # Port budgets follow the tree, so the constraints are read again
 repair_on_tree

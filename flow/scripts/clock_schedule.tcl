@@ -203,3 +203,60 @@ proc repair_on_tree {} {
   report_worst_slack -max
   report_worst_slack -min
 }
+
+# Clock slew: a clock net whose worst load slew, at the slow corner with the
+# placement parasitics, passes the limit gets a stronger driver. A buffer is
+# swapped for the next size up; a clock gate, or a buffer already at the
+# largest size, gets an sg13g2_buf_8 ahead of its loads. The tree builder
+# sizes its leaves for the leaf's own load only, so a leaf far from its gate
+# or a gate's output wire can miss sign-off's clock slew limit.
+proc clock_drivers {} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    if {[sta::is_clock $pin]} { lappend drivers $pin }
+  }
+  return $drivers
+}
+
+proc clock_slew_repair {limit label} {
+  set db [ord::get_db]
+  set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+  set resized 0
+  set inserted 0
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    set fixes 0
+    set worst_all 0.0
+    foreach driver [clock_drivers] {
+      set net [get_nets -quiet -of_objects $driver]
+      if {![llength $net] || $net eq "NULL"} continue
+      set loads [clock_net_pins $net input]
+      if {![llength $loads]} continue
+      set worst 0.0
+      foreach pin $loads {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} { set worst $slew }
+      }
+      if {$worst > $worst_all} { set worst_all $worst }
+      if {$worst <= $limit} continue
+      set inst [sta::sta_to_db_inst [$driver instance]]
+      if {[$inst isDoNotTouch]} continue
+      set master [[$inst getMaster] getName]
+      set size [lsearch $sizes $master]
+      if {$size >= 0 && $size < [llength $sizes] - 1} {
+        $inst swapMaster [$db findMaster [lindex $sizes [expr {$size + 1}]]]
+        incr resized
+      } else {
+        clock_buffer_loads $loads sg13g2_buf_8 clock_slew_[incr added]
+        incr inserted
+      }
+      incr fixes
+    }
+    puts [format "clock slew %s round %d: worst clock load %.3f ns, %d drivers over %.3f ns" \
+      $label $round $worst_all $fixes $limit]
+    if {!$fixes} break
+    detailed_placement
+    clock_refresh
+  }
+  puts [format "clock slew %s: %d drivers resized, %d buffers added" $label $resized $inserted]
+}

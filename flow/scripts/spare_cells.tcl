@@ -136,4 +136,16 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Supplies: the level's global connections were made before the spares
+# existed, so they are applied again, and a spare left off a rail stops here
+global_connect
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      error "spare cells: [$inst getName]/[[$iterm getMTerm] getName] is off its supply"
+    }
+  }
+}
 puts [format "spare cells: %d clusters placed" $number]

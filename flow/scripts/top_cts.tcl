@@ -53,6 +53,7 @@ foreach channel $channels {
 }
 detailed_placement
 clock_refresh
+clock_slew_repair $::env(CLOCK_SLEW_LIMIT) tree
 
 # Top registers behind the channels' registers
 # A channel's registers sit one channel insertion delay, taken from its
@@ -91,6 +92,8 @@ foreach pin $channel_clocks {
   puts [format "channel clock %-16s slow %.3f ns  fast %.3f ns" [get_full_name $pin] \
     [clock_pin_arrival $pin clk_core slow] [clock_pin_arrival $pin clk_core fast]]
 }
+
+clock_slew_repair $::env(CLOCK_SLEW_LIMIT) schedule
 
 # Port budgets follow the tree, so the constraints are read again
 repair_on_tree
