@@ -86,7 +86,10 @@ proc spare_instance {block master name x y} {
 }
 
 # Clusters
+# Spares are marked do-not-touch only once they are on their supplies, since
+# global_connect skips do-not-touch cells.
 set number 0
+set untouchable {}
 foreach {key count} $placed {
   lassign [dict get $bins $key] cells sum_x sum_y
   for {set copy 0} {$copy < $count} {incr copy} {
@@ -118,12 +121,12 @@ foreach {key count} $placed {
       set net [odb::dbNet_create $block ${prefix}_tie_${tie}_net]
       [$cell findITerm L_LO] connect $net
       foreach iterm [lrange $inputs $first [expr {$first + $tie_fanout - 1}]] { $iterm connect $net }
-      $cell setDoNotTouch 1
+      lappend untouchable $cell
       $net setDoNotTouch 1
       incr tie
     }
     foreach inst $insts {
-      if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} { $inst setDoNotTouch 1 }
+      if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} { lappend untouchable $inst }
     }
   }
 }
@@ -138,8 +141,9 @@ foreach inst [$block getInsts] {
 }
 
 # Supplies: the level's global connections were made before the spares
-# existed, so they are applied again, and a spare left off a rail stops here
+# existed, so they are applied again, and a spare left off a rail stops here.
 global_connect
+foreach inst $untouchable { $inst setDoNotTouch 1 }
 foreach inst [$block getInsts] {
   if {![string match spare_* [$inst getName]]} continue
   foreach iterm [$inst getITerms] {
