@@ -49,4 +49,9 @@ r16   mcc_channel  HB1 19  sign-off    +0.166    0.0        +0.049  0         0 
 r16   mcc_top      1.1     sign-off    +0.074    0.0        +0.024  0         0      368,915 um2, PASS, flat hold +0.018
 r17   mcc_channel  HB1 19  sign-off    +0.166    0.0        +0.049  0         0      463,601 um2, 52.2% routed, PASS
 r17   mcc_top      1.1     sign-off    +0.076    0.0        +0.055  0         0      368,936 um2, PASS, release 1.1
+t18   both         1.1     CTS trial   n/a       n/a        n/a     n/a       n/a    tree buffers, layer RC fit
+r18   both         1.1     power       n/a       n/a        n/a     n/a       n/a    r17 by unit: 192.5 mW block
+r19   mcc_channel  1.2     sign-off    +0.074    0.0        +0.045  0         0      454,498 um2, 25.50 mW, FAIL
+r19   mcc_top      1.2     sign-off    +0.249    0.0        +0.049  0         0      349,869 um2, 119.94 mW, FAIL
+r21   mcc_channel  1.2     placement   n/a       n/a        n/a     n/a       n/a    stopped, spare supplies
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================

@@ -260,3 +260,16 @@ proc clock_slew_repair {limit label} {
   }
   puts [format "clock slew %s: %d drivers resized, %d buffers added" $label $resized $inserted]
 }
+
+# The spare flops and clock gates, left free for the tree builder to hang on
+# its leaves, are fixed like the other spares once the tree step is done.
+proc spare_cells_fixed {} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      incr count
+    }
+  }
+  puts "spare cells: $count clock-tree sinks marked do-not-touch"
+}

@@ -87,7 +87,9 @@ proc spare_instance {block master name x y} {
 
 # Clusters
 # Spares are marked do-not-touch only once they are on their supplies, since
-# global_connect skips do-not-touch cells.
+# global_connect skips do-not-touch cells. The flop and the clock gate are
+# clock-tree sinks, which the tree builder moves to its leaf nets; they are
+# marked at the end of the tree step (spare_cells_fixed).
 set number 0
 set untouchable {}
 foreach {key count} $placed {
@@ -126,7 +128,7 @@ foreach {key count} $placed {
       incr tie
     }
     foreach inst $insts {
-      if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} { lappend untouchable $inst }
+      if {[[$inst getMaster] getName] ni {sg13g2_sdfrbpq_1 sg13g2_slgcp_1}} { lappend untouchable $inst }
     }
   }
 }

@@ -97,3 +97,4 @@ clock_slew_repair $::env(CLOCK_SLEW_LIMIT) schedule
 
 # Port budgets follow the tree, so the constraints are read again
 repair_on_tree
+spare_cells_fixed
