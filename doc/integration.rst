@@ -24,6 +24,36 @@ them as they were.
    The block from the top's GDS with the four channels merged, run r14.
    SRAMs are drawn as blue boxes and the TopMetal2 straps as outlines.
 
+Release 1.2 (in progress, not released)
+=======================================
+
+Release 1.2 lowers the block's power at the same pins, outline, clocks,
+latency and function, and carries spare cells for a metal-only change. It
+is not signed off yet: the current release for integration stays 1.1. What
+will change for chip integration, as far as the mainline's runs show so far
+(run r19, not signed off, record *r19 to r21: first full runs of the gated
+RTL*):
+
+- Pins, outline, clocks, latency and the register map: no change. The
+  back-off of release 1.1 is now in the RTL rather than made as an ECO.
+- The channel's views (abstract LEF and the three Liberty views) are new,
+  since both levels are built again from the RTL. The channel's clock
+  insertion and its clock pin's arrival in the top are rebuilt with the
+  new tree of ``sg13g2_buf_4`` leaves below an ``sg13g2_buf_8`` root.
+- Power: r19 read 119.94 mW for the block on the bench's workload at the
+  typical corner, against release 1.1's 192.5 mW, with 25.50 mW a channel
+  and 17.9 mW of the top's own. These are figures of a run that failed
+  sign-off for other reasons; the released figure will come from the
+  release run.
+- Spare cells: clusters of 14 cells (three ``sg13g2_nand2_2``, three
+  ``sg13g2_nor2_2``, three ``sg13g2_inv_2``, one ``sg13g2_mux2_2``, two
+  ``sg13g2_buf_4``, one ``sg13g2_sdfrbpq_1`` on the level's clock, one
+  ``sg13g2_slgcp_1`` on the level's clock), about 1% of each level's logic
+  cells, with inputs tied low through ``sg13g2_tielo`` cells and outputs
+  open, named ``spare_<cluster>_<kind>_<n>``. ``make spare-list`` lists them
+  by level, kind and location from the routed databases; the list of the
+  release will be given here with its run.
+
 Release 1.1
 ===========
 

@@ -16,7 +16,7 @@ Power and timing of r19
 Sign-off's ``power_mw`` at the typical corner on each level's workload, the
 same activity and corner as release 1.1's run r17 (record *r18: release
 1.1's power by unit, and register loads*), against r17 and against the
-plan's design target (plan, section *Power*):
+plan's design target (*Turracher-MCC design specification*, section *Power*):
 
 ========================  =========  =========  ============  =====================
 Figure                    r17 (1.1)  r19        Plan target   Goal (sign-off toml)

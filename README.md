@@ -13,18 +13,46 @@ hardened partition, `mcc_channel`, with 12 SRAM macros in all.
 
 ![The whole block from the top's GDS with the four channels merged, run r17 (SRAMs in blue)](runs/r17_block_gds.png)
 
-The mainline carries release 1.1's composite back-off (`OUT_SHIFT` in
-`CONTROL` bits 25:24) in its RTL, model, bench and specifications, so that
-`make signoff` now builds the back-off into both levels from the start. The
-last signed-off release is 1.1 (commit ee8af0b, run r17), described below
-with release 1.0. Each is rebuilt from its own commit:
+## Release 1.2 (in progress, not signed off)
+
+The mainline is release 1.2's: release 1.1's composite back-off
+(`OUT_SHIFT` in `CONTROL` bits 25:24) is in the RTL, model, bench and
+specifications, and the RTL and flow add the power recovery of the plan
+(*Turracher-MCC design specification*, sections *Power*, *Gates* and *Spare
+cells*): clock trees of `sg13g2_buf_4` under an `sg13g2_buf_8` root, clock
+gates on the half-bands, the NCO's request fields, the mixer and the top's
+configuration, transfer, estimator and loop registers, and spare cells at
+both levels. Release 1.2 is **not signed off**: no clean `make signoff` run
+of it has passed yet, and `signoff/pending` lists what is open.
+
+| Item | Release 1.1 (r17) | Release 1.2 so far (r19, failed sign-off) | Target |
+|---|---|---|---|
+| Block power, typical corner, bench workload | 192.5 mW | 119.94 mW | at most 173.0 mW |
+| Channel power | 40.50 mW | 25.50 mW | at most 30.0 mW (plan 27.7) |
+| Top's own power | 30.52 mW | 17.9 mW | plan 21.4 mW |
+| Channel cell area | 463,601 um2 | 454,498 um2 | at most 463,601 um2 |
+| Top cell area | 368,936 um2 | 349,869 um2 | at most 368,936 um2 |
+| Channel setup / hold | +0.166 / +0.049 ns | +0.074 / +0.045 ns | +0.050 / +0.020 ns |
+| Top setup / hold | +0.076 / +0.055 ns | +0.249 / +0.049 ns | +0.050 / +0.020 ns |
+| Spare cells | none | clusters of 14, about 1% of each level's cells | about 1% a level |
+
+r19 (commit b1d2c11) failed on the spare cells' clock pins and supplies and
+on 37 gated clock pins at the top over the 150 ps clock slew limit; the
+fixes are in the mainline, and r21 and r22 stopped early on the spare
+cells' handling, since fixed (record `runs/r19_first_gated_run.rst`). The
+power breakdown of release 1.1 that the plan is built on is record
+`runs/r18_power_breakdown.rst`. Releases 1.1 and 1.0 are rebuilt from their
+own commits:
 
 ```
 git checkout ee8af0b && make signoff VARIANT=r17 SIGNOFF_OUT=build/signoff/r17   # release 1.1
 git checkout 193df97 && make signoff VARIANT=r14 SIGNOFF_OUT=build/signoff/r14   # release 1.0
 ```
 
-The design is **signed off, as release 1.1**. Release 1.1 adds a
+Release 1.2 is built and signed off with `make signoff VARIANT=rNN
+SIGNOFF_OUT=build/signoff/rNN` on a clean clone of the mainline.
+
+The last signed-off release is **1.1**. Release 1.1 adds a
 programmable back-off of the composite output, `OUT_SHIFT` in `CONTROL`
 bits 25:24, made as a functional ECO on release 1.0's routed top. Run r17,
 `make signoff VARIANT=r17` on a clean clone of commit ee8af0b, rebuilt
@@ -33,7 +61,7 @@ PASS for `mcc_channel` and for the ECO's top (`signoff/mcc_top_eco.toml`),
 both whole and under `signoff run --release`. Every check of the project's
 own passed on the ECO's database, every hold slack kept at least
 +0.020 ns, and `make check-handoff` read the new views back within
-0.05 ps of sign-off. `signoff/pending` is empty. The run took
+0.05 ps of sign-off. `signoff/pending` was empty at that release. The run took
 1 hour 40 minutes (record: `runs/r17_release_1_1.rst`).
 
 The run before it, r16 (commit 6fb3759), passed every sign-off and own check
