@@ -30,8 +30,31 @@ foreach line [split [read $source] \n] {
 close $source
 puts "antenna eco: [llength $markers] flagged gate areas"
 
+# The input pin of the hardened block under a point, nearest to it
+proc antenna_block_pin {block x y} {
+  set best ""
+  set best_distance 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set pin_box [$iterm getBBox]
+      set distance [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $x) + abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $iterm
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
+}
+
 # The standard cell under each marker's centre
 set flagged [dict create]
+set block_pins [dict create]
 foreach marker $markers {
   lassign $marker x1 y1 x2 y2 ratio
   set x [expr {round(($x1 + $x2) / 2.0 * $dbu)}]
@@ -47,7 +70,16 @@ foreach marker $markers {
     }
   }
   if {$found eq ""} {
-    error "antenna eco: no standard cell under the marker at ($x1, $y1), ratio $ratio"
+    # A gate inside a hardened block: its net reaches it through the
+    # block's input pin nearest the marker, and the diode goes on the top's
+    # side of that pin
+    set pin [antenna_block_pin $block $x $y]
+    if {$pin eq ""} {
+      error "antenna eco: no standard cell or block input under the marker at ($x1, $y1), ratio $ratio"
+    }
+    dict set block_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] $pin
+    puts "antenna eco: marker at ($x1, $y1), ratio $ratio, inside [[$pin getInst] getName], at its pin [[$pin getMTerm] getName]"
+    continue
   }
   dict set flagged [$found getName] $found
   puts "antenna eco: marker at ($x1, $y1), ratio $ratio, on [$found getName] ([[$found getMaster] getName])"
@@ -81,6 +113,20 @@ dict for {name inst} $flagged {
     [$cell findITerm A] connect $net
     puts "antenna eco: [$cell getName] on [$net getName] at [$inst getName]/[[$iterm getMTerm] getName]"
   }
+}
+dict for {name iterm} $block_pins {
+  set net [$iterm getNet]
+  if {[dict exists $nets [$net getName]]} continue
+  dict set nets [$net getName] $net
+  set cell [odb::dbInst_create $block $diode "${prefix}[incr count]"]
+  if {$cell eq "NULL"} {
+    error "antenna eco: ${prefix}$count is already in the database"
+  }
+  set box [$iterm getBBox]
+  $cell setLocation [$box xMin] [$box yMin]
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $net
+  puts "antenna eco: [$cell getName] on [$net getName] at block pin $name"
 }
 global_connect
 
