@@ -43,8 +43,9 @@ RTL*):
 - Power: r19 read 119.94 mW for the block on the bench's workload at the
   typical corner, against release 1.1's 192.5 mW, with 25.50 mW a channel
   and 17.9 mW of the top's own. These are figures of a run that failed
-  sign-off for other reasons; the released figure will come from the
-  release run.
+  sign-off for other reasons. In run r23 the channel passed sign-off at
+  25.775 mW (record *r23: release 1.2's first clean run*); the top was not
+  signed off. The released figure will come from the release run.
 - Spare cells: clusters of 14 cells (three ``sg13g2_nand2_2``, three
   ``sg13g2_nor2_2``, three ``sg13g2_inv_2``, one ``sg13g2_mux2_2``, two
   ``sg13g2_buf_4``, one ``sg13g2_sdfrbpq_1`` on the level's clock, one

@@ -54,4 +54,7 @@ r18   both         1.1     power       n/a       n/a        n/a     n/a       n/
 r19   mcc_channel  1.2     sign-off    +0.074    0.0        +0.045  0         0      454,498 um2, 25.50 mW, FAIL
 r19   mcc_top      1.2     sign-off    +0.249    0.0        +0.049  0         0      349,869 um2, 119.94 mW, FAIL
 r21   mcc_channel  1.2     placement   n/a       n/a        n/a     n/a       n/a    stopped, spare supplies
+r22   mcc_channel  1.2     CTS         n/a       n/a        n/a     n/a       n/a    stopped, spare gate ODB-0370
+r23   mcc_channel  1.2     sign-off    +0.061    0.0        +0.038  0         0      453,500 um2, 25.775 mW, PASS
+r23   mcc_top      1.2     ECO         n/a       n/a        n/a     n/a       n/a    stopped, antenna marker in channel
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================

@@ -25,21 +25,26 @@ configuration, transfer, estimator and loop registers, and spare cells at
 both levels. Release 1.2 is **not signed off**: no clean `make signoff` run
 of it has passed yet, and `signoff/pending` lists what is open.
 
-| Item | Release 1.1 (r17) | Release 1.2 so far (r19, failed sign-off) | Target |
-|---|---|---|---|
-| Block power, typical corner, bench workload | 192.5 mW | 119.94 mW | at most 173.0 mW |
-| Channel power | 40.50 mW | 25.50 mW | at most 30.0 mW (plan 27.7) |
-| Top's own power | 30.52 mW | 17.9 mW | plan 21.4 mW |
-| Channel cell area | 463,601 um2 | 454,498 um2 | at most 463,601 um2 |
-| Top cell area | 368,936 um2 | 349,869 um2 | at most 368,936 um2 |
-| Channel setup / hold | +0.166 / +0.049 ns | +0.074 / +0.045 ns | +0.050 / +0.020 ns |
-| Top setup / hold | +0.076 / +0.055 ns | +0.249 / +0.049 ns | +0.050 / +0.020 ns |
-| Spare cells | none | clusters of 14, about 1% of each level's cells | about 1% a level |
+| Item | Release 1.1 (r17) | r19 (failed sign-off) | r23 (channel PASS, top not signed off) | Target |
+|---|---|---|---|---|
+| Block power, typical corner, bench workload | 192.5 mW | 119.94 mW | not run | at most 173.0 mW |
+| Channel power | 40.50 mW | 25.50 mW | 25.775 mW | at most 30.0 mW (plan 27.7) |
+| Top's own power | 30.52 mW | 17.9 mW | not run | plan 21.4 mW |
+| Channel cell area | 463,601 um2 | 454,498 um2 | 453,500 um2 | at most 463,601 um2 |
+| Top cell area | 368,936 um2 | 349,869 um2 | not run | at most 368,936 um2 |
+| Channel setup / hold | +0.166 / +0.049 ns | +0.074 / +0.045 ns | +0.061 / +0.038 ns | +0.050 / +0.020 ns |
+| Top setup / hold | +0.076 / +0.055 ns | +0.249 / +0.049 ns | not run | +0.050 / +0.020 ns |
+| Spare cells | none | clusters of 14, about 1% of each level's cells | 22 clusters in the channel | about 1% a level |
 
 r19 (commit b1d2c11) failed on the spare cells' clock pins and supplies and
 on 37 gated clock pins at the top over the 150 ps clock slew limit; the
 fixes are in the mainline, and r21 and r22 stopped early on the spare
-cells' handling, since fixed (record `runs/r19_first_gated_run.rst`). The
+cells' handling, since fixed (record `runs/r19_first_gated_run.rst`). r23
+(commit 031df55) built both levels to GDS; the channel's sign-off gave
+SIGNOFF PASS (whole; `--release` not run), and the top stopped in its
+antenna ECO on two stricter-deck markers inside a channel, which the script
+did not expect; the fix (commit 86bad0c) has not run yet (record
+`runs/r23_release_1_2_attempt.rst`). The
 power breakdown of release 1.1 that the plan is built on is record
 `runs/r18_power_breakdown.rst`. Releases 1.1 and 1.0 are rebuilt from their
 own commits:
