@@ -30,6 +30,18 @@ foreach line [split [read $source] \n] {
 close $source
 puts "antenna eco: [llength $markers] flagged gate areas"
 
+# A diode on a net at a point, legalized later
+proc antenna_diode {block diode name net x y} {
+  set cell [odb::dbInst_create $block $diode $name]
+  if {$cell eq "NULL"} {
+    error "antenna eco: $name is already in the database"
+  }
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  [$cell findITerm A] connect $net
+  return $cell
+}
+
 # The input pin of the hardened block under a point, nearest to it
 proc antenna_block_pin {block x y} {
   set best ""
@@ -103,14 +115,7 @@ dict for {name inst} $flagged {
     if {[$iterm getSigType] eq "CLOCK"} continue
     if {[dict exists $nets [$net getName]]} continue
     dict set nets [$net getName] $net
-    set cell [odb::dbInst_create $block $diode "${prefix}[incr count]"]
-    if {$cell eq "NULL"} {
-      error "antenna eco: ${prefix}$count is already in the database"
-    }
-    set location [$inst getLocation]
-    $cell setLocation {*}$location
-    $cell setPlacementStatus PLACED
-    [$cell findITerm A] connect $net
+    set cell [antenna_diode $block $diode $prefix[incr count] $net {*}[$inst getLocation]]
     puts "antenna eco: [$cell getName] on [$net getName] at [$inst getName]/[[$iterm getMTerm] getName]"
   }
 }
@@ -118,14 +123,8 @@ dict for {name iterm} $block_pins {
   set net [$iterm getNet]
   if {[dict exists $nets [$net getName]]} continue
   dict set nets [$net getName] $net
-  set cell [odb::dbInst_create $block $diode "${prefix}[incr count]"]
-  if {$cell eq "NULL"} {
-    error "antenna eco: ${prefix}$count is already in the database"
-  }
   set box [$iterm getBBox]
-  $cell setLocation [$box xMin] [$box yMin]
-  $cell setPlacementStatus PLACED
-  [$cell findITerm A] connect $net
+  set cell [antenna_diode $block $diode $prefix[incr count] $net [$box xMin] [$box yMin]]
   puts "antenna eco: [$cell getName] on [$net getName] at block pin $name"
 }
 global_connect
