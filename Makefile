@@ -91,6 +91,27 @@ power-breakdown:
 	$(PYTHON) checks/static/power_breakdown.py $(SIGNOFF_OUT)/mcc_top/power \
 	  --partition mcc_channel=$(SIGNOFF_OUT)/mcc_channel > $(POWER_BREAKDOWN)/mcc_top.rst
 
+# Worst setup and hold paths of both levels at global route (the flow's own
+# timing, flow/scripts/worst_paths.tcl), routed before the timing ECO stage
+# (sign-off's slack run that the ECO stage reads) and at sign-off, after
+# make signoff with the same VARIANT and SIGNOFF_OUT
+WORST_PATHS = build/checks/worst_paths
+.PHONY: worst-paths
+worst-paths:
+	mkdir -p $(WORST_PATHS)
+	$(ORFS_CHANNEL) FLOW_VARIANT=$(VARIANT) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/worst_paths.tcl \
+	  RUN_LOG_NAME_STEM=worst_paths_grt WORST_PATHS_ODB=5_1_grt.odb
+	$(ORFS_TOP) FLOW_VARIANT=$(VARIANT) CHANNEL_VARIANT=$(SIGNED) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/worst_paths.tcl \
+	  RUN_LOG_NAME_STEM=worst_paths_grt WORST_PATHS_ODB=5_1_grt.odb
+	$(PYTHON) checks/static/worst_paths.py --level mcc_channel \
+	  --grt-log build/flow/mcc_channel/logs/ihp-sg13g2/mcc_channel/$(VARIANT)/worst_paths_grt.log \
+	  --routed build/signoff/mcc_channel_$(VARIANT)_parasitics --signoff $(SIGNOFF_OUT)/mcc_channel \
+	  > $(WORST_PATHS)/mcc_channel.rst
+	$(PYTHON) checks/static/worst_paths.py --level mcc_top \
+	  --grt-log build/flow/mcc_top/logs/ihp-sg13g2/mcc_top/$(VARIANT)/worst_paths_grt.log \
+	  --routed build/signoff/mcc_top_$(VARIANT)_parasitics --signoff $(SIGNOFF_OUT)/mcc_top \
+	  > $(WORST_PATHS)/mcc_top.rst
+
 # Spare cells of both routed levels, by cluster, for the integration notes
 SPARE_LIST = build/checks/spares
 .PHONY: spare-list
