@@ -82,6 +82,13 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair_timing.tcl
 include $(PROJECT_ROOT)/flow/common.mk
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
+# A register more than 150 um from its leaf driver gets a buffer beside it,
+# with the other far registers within 100 um (clock_leaf_reach). The main
+# tree's leaves reach at most 99 um; the gated clocks' leaves reached up to
+# 810 um in r24. The channel's leaves reach 245 um at most, and its worst
+# clock pin slew read 110 ps at sign-off in r24, so the channel goes without.
+export CLOCK_LEAF_REACH = 150
+export CLOCK_LEAF_RADIUS = 100
 export CHANNEL_INSERTION = $(CHANNEL_RESULTS)/mcc_channel_insertion_slow.txt
 # Hold keeps a little more than the channel for the shift paths from the AXI
 # pins. Setup keeps the common margin: with layer_rc.tcl the flow's estimate

@@ -155,7 +155,24 @@ puts "antenna eco: $count diodes, [dict size $nets] nets rerouted"
 global_route -end_incremental
 set_propagated_clock [all_clocks]
 detailed_route -output_drc $::env(REPORTS_DIR)/6_antenna_eco_drc.rpt -verbose 1
+
+# The new routes can take another gate on a rerouted net over OpenROAD's own
+# rule, which sign-off's antenna check applies: in r24 net4923, rerouted for
+# a diode at u_ingress/channel_strobe[2], read 204.66 against 200 at
+# u_regfile/u_ki_gate/u_cell/SCE on Metal4. As the flow's route step does,
+# the router's diode repair and a second route follow, at most three rounds;
+# on r24's database one round with one diode cleared it.
+set violations [check_antennas]
+for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_antenna_eco_drc.rpt -verbose 1
+  set violations [check_antennas]
+  puts "antenna eco: diode repair round $round, $violations nets over OpenROAD's rule"
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_antenna_eco_antennas.log
+if {$violations > 0} {
+  error "antenna eco: $violations nets still break OpenROAD's antenna rule after three rounds of repair"
+}
 if {![design_is_routed]} {
   error "antenna eco: the design has unrouted nets"
 }

@@ -218,6 +218,86 @@ proc clock_drivers {} {
   return $drivers
 }
 
+# Register clock pins far from their leaf driver get a buffer of their own
+# beside them. The tree builder's H-tree of a gated clock with a few dozen
+# sinks spread over the top's register column ends in leaves whose driver,
+# kept off the macros, can sit hundreds of um from its registers: in r24 a
+# leaf of u_loop/multiplier_clock reached four registers 460 to 620 um away,
+# the routed wire ran to 1,180 um with 36 vias, and sign-off read 241 ps of
+# clock slew at the typical corner (limit 150 ps) where the placement
+# estimate had read under 160 ps at the slow corner. Every register pin
+# farther than REACH um from its driver goes, with the other far pins
+# within RADIUS um of it, behind one CELL at their centroid; the slew repair
+# that follows sizes it. Macro clock pins (the channels' matched branches,
+# the SRAMs) keep their own drivers.
+proc clock_leaf_reach {reach radius cell label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "clock leaf reach: no $cell"
+  }
+  set reach [expr {round($reach * $dbu)}]
+  set radius [expr {round($radius * $dbu)}]
+  set added 0
+  set farthest 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [$driver getAvgXY] ok dx dy
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set sink [[$iterm getInst] getMaster]
+      if {[$sink isBlock] || [regexp {^sg13g2_(buf|inv|slgcp|lgcp|dly)} [$sink getName]]} continue
+      lassign [$iterm getAvgXY] ok x y
+      set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+      if {$distance > $farthest} { set farthest $distance }
+      if {$distance > $reach} { lappend far [list $distance $x $y $iterm] }
+    }
+    while {[llength $far]} {
+      set far [lsort -integer -decreasing -index 0 $far]
+      lassign [lindex $far 0] distance x0 y0
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry distance x y iterm
+        if {abs($x - $x0) + abs($y - $y0) <= $radius} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set name clock_leaf_[incr added]
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      set sx 0
+      set sy 0
+      foreach entry $group {
+        lassign $entry distance x y iterm
+        incr sx $x
+        incr sy $y
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      puts [format "clock leaf reach %s: %s drives %d registers of %s, %.0f um from its driver" \
+        $label $name [llength $group] [$net getName] [expr {[lindex $group 0 0] / double($dbu)}]]
+    }
+  }
+  puts [format "clock leaf reach %s: %d buffers added, farthest register was %.0f um from its driver" \
+    $label $added [expr {$farthest / double($dbu)}]]
+}
+
 proc clock_slew_repair {limit label} {
   set db [ord::get_db]
   set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}

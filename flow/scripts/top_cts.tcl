@@ -51,6 +51,7 @@ foreach channel $channels {
   set branch [$block findInst [$channel getName]_clock_buffer]
   clock_repeat [$branch findITerm A] sg13g2_buf_8 150 [$channel getName]_clock
 }
+clock_leaf_reach $::env(CLOCK_LEAF_REACH) $::env(CLOCK_LEAF_RADIUS) sg13g2_buf_4 tree
 detailed_placement
 clock_refresh
 clock_slew_repair $::env(CLOCK_SLEW_LIMIT) tree
