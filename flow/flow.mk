@@ -62,43 +62,63 @@ endef
 
 channel-eco:
 	$(call level_eco,mcc_channel,$(ORFS_CHANNEL),$(CHANNEL_VARIANT),)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) channel-antenna-eco \
+	  CHANNEL_VARIANT=$(CHANNEL_VARIANT)_eco
 
 top-eco:
 	$(call level_eco,mcc_top,$(ORFS_TOP) CHANNEL_VARIANT=$(CHANNEL_VARIANT),$(TOP_VARIANT),-D channel=$(CHANNEL_RESULTS))
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-antenna-eco \
 	  TOP_VARIANT=$(TOP_VARIANT)_eco CHANNEL_VARIANT=$(CHANNEL_VARIANT)
 
-# Antenna ECO on the routed top, inside its ECO variant: the kit's antenna
+# Antenna ECO on a routed level, inside its ECO variant: the kit's antenna
 # deck, with a diode counted only by its own area and the limit lowered by
-# ANTENNA_ECO_MARGIN percent, runs on the top's GDS with the channels merged;
-# each gate it flags in the top gets a diode on its cell's signal inputs, the
-# changed nets are routed again, and the final report and GDS follow. With no
-# marker the routed top stays as it is. check-antenna judges the result.
+# ANTENNA_ECO_MARGIN percent, runs on the level's GDS (the top's with the
+# channels merged); each gate it flags gets a diode on its cell's signal
+# inputs (a gate inside a channel, on the top's side of the channel pins that
+# feed it), the changed nets are routed again, the router's own diode repair
+# follows, and the final report and GDS follow. Up to ANTENNA_ECO_ROUNDS
+# rounds, since new routes can lengthen another branch of a net: in r24 the
+# top's net4923, rerouted for one gate, took another over the limit. With no
+# marker the routed level stays as it is. check-antenna judges the result.
+# The channel has its own since r24, whose channel GDS held one gate at 201.0
+# (limit 200) that OpenROAD's check, which reads each layer alone, had passed.
 ANTENNA_ECO_MARGIN ?= 10
 ANTENNA_ECO_THREADS ?= 8
+ANTENNA_ECO_ROUNDS ?= 2
 ANTENNA_ECO_DECK ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
-ANTENNA_ECO_BUILD = $(FLOW_BUILD)/mcc_top/antenna_eco/$(TOP_VARIANT)
 ANTENNA_ECO_TIMEOUT ?= 60m
 ANTENNA_ECO_PREFIX ?= eco_antenna_
-.PHONY: top-antenna-eco top-antenna-markers
-top-antenna-markers:
-	rm -rf $(ANTENNA_ECO_BUILD)
-	mkdir -p $(ANTENNA_ECO_BUILD)
-	python3 $(FLOW_PROJECT)/checks/static/antenna_strict.py deck --source $(ANTENNA_ECO_DECK) \
-	  --output $(ANTENNA_ECO_BUILD)/strict.drc --margin $(ANTENNA_ECO_MARGIN)
-	timeout $(ANTENNA_ECO_TIMEOUT) klayout -b -r $(ANTENNA_ECO_BUILD)/strict.drc -rd input=$(TOP_RESULTS)/6_final.gds \
-	  -rd topcell=mcc_top -rd report=$(ANTENNA_ECO_BUILD)/antenna.lyrdb -rd threads=$(ANTENNA_ECO_THREADS) \
-	  > $(ANTENNA_ECO_BUILD)/antenna.log 2>&1 || { tail -5 $(ANTENNA_ECO_BUILD)/antenna.log; echo "antenna eco: KLayout stopped"; exit 1; }
-	python3 $(FLOW_PROJECT)/checks/static/antenna_strict.py markers --report $(ANTENNA_ECO_BUILD)/antenna.lyrdb \
-	  --log $(ANTENNA_ECO_BUILD)/antenna.log --cell mcc_top --output $(ANTENNA_ECO_BUILD)/markers.txt
 
-top-antenna-eco: top-antenna-markers
-	@if [ ! -s $(ANTENNA_ECO_BUILD)/markers.txt ]; then echo "antenna eco: no gate flagged in the top, nothing to do"; exit 0; fi; \
-	$(ORFS_TOP) FLOW_VARIANT=$(TOP_VARIANT) CHANNEL_VARIANT=$(CHANNEL_VARIANT) run \
-	  RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/antenna_eco.tcl RUN_LOG_NAME_STEM=6_antenna_eco \
-	  ANTENNA_MARKERS=$(ANTENNA_ECO_BUILD)/markers.txt ANTENNA_ECO_PREFIX=$(ANTENNA_ECO_PREFIX) && \
-	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_RESULTS)/6_final.sdc && \
-	$(ORFS_TOP) FLOW_VARIANT=$(TOP_VARIANT) CHANNEL_VARIANT=$(CHANNEL_VARIANT) do-6_report do-gds
+# Arguments: level, ORFS command, ECO variant, results folder
+define level_antenna_eco
+	for round in $$(seq 1 $(ANTENNA_ECO_ROUNDS)); do \
+	  build=$(FLOW_BUILD)/$(1)/antenna_eco/$(3)/round_$$round; \
+	  rm -rf $$build && mkdir -p $$build && \
+	  python3 $(FLOW_PROJECT)/checks/static/antenna_strict.py deck --source $(ANTENNA_ECO_DECK) \
+	    --output $$build/strict.drc --margin $(ANTENNA_ECO_MARGIN) || exit 1; \
+	  timeout $(ANTENNA_ECO_TIMEOUT) klayout -b -r $$build/strict.drc -rd input=$(4)/6_final.gds \
+	    -rd topcell=$(1) -rd report=$$build/antenna.lyrdb -rd threads=$(ANTENNA_ECO_THREADS) \
+	    > $$build/antenna.log 2>&1 || { tail -5 $$build/antenna.log; echo "antenna eco: KLayout stopped"; exit 1; }; \
+	  python3 $(FLOW_PROJECT)/checks/static/antenna_strict.py markers --report $$build/antenna.lyrdb \
+	    --log $$build/antenna.log --cell $(1) --output $$build/markers.txt || exit 1; \
+	  if [ ! -s $$build/markers.txt ]; then echo "antenna eco: round $$round, no gate flagged in $(1)"; break; fi; \
+	  rm -f $(4)/6_1_fill.odb $(4)/6_1_fill.sdc; \
+	  $(2) FLOW_VARIANT=$(3) run \
+	    RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/antenna_eco.tcl RUN_LOG_NAME_STEM=6_antenna_eco_$$round \
+	    ANTENNA_MARKERS=$$build/markers.txt ANTENNA_ECO_PREFIX=$(ANTENNA_ECO_PREFIX)$$round\_ || exit 1; \
+	  test -s $(4)/6_1_fill.sdc || exit 1; \
+	  cp $(4)/6_1_fill.sdc $(4)/6_final.sdc && \
+	  $(2) FLOW_VARIANT=$(3) do-6_report do-gds || exit 1; \
+	done
+endef
+
+.PHONY: top-antenna-eco channel-antenna-eco
+top-antenna-eco:
+	$(call level_antenna_eco,mcc_top,$(ORFS_TOP) CHANNEL_VARIANT=$(CHANNEL_VARIANT) \
+	  ANTENNA_BLOCK_DB=$(CHANNEL_RESULTS)/6_final.odb,$(TOP_VARIANT),$(TOP_RESULTS))
+
+channel-antenna-eco:
+	$(call level_antenna_eco,mcc_channel,$(ORFS_CHANNEL),$(CHANNEL_VARIANT),$(CHANNEL_RESULTS))
 
 # Views of the channel, one corner to a session. CI takes them from the
 # placed channel, the full flow from the routed one.

@@ -89,6 +89,16 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts.tcl
 # clock pin slew read 110 ps at sign-off in r24, so the channel goes without.
 export CLOCK_LEAF_REACH = 150
 export CLOCK_LEAF_RADIUS = 100
+# The top's tree may also take sg13g2_buf_8. Its trunk spans the 1.3 mm
+# register column, and in r24 its sg13g2_buf_4 stages read 0.27 to 0.30 ns
+# on some branches against 0.17 to 0.23 ns on others once routed, which put
+# carrier 0's estimator capture registers up to +0.26 ns from their scheduled
+# offset (limit 0.15 ns) and the top's skew at 0.93 ns. In record t18 this
+# list took release 1.1's top to 22.9 mW of its own power, against 30.3 mW
+# with sg13g2_buf_16 alone; r24's top, with sg13g2_buf_4 alone, drew 18.7 mW.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4
 export CHANNEL_INSERTION = $(CHANNEL_RESULTS)/mcc_channel_insertion_slow.txt
 # Hold keeps a little more than the channel for the shift paths from the AXI
 # pins. Setup keeps the common margin: with layer_rc.tcl the flow's estimate

@@ -42,26 +42,65 @@ proc antenna_diode {block diode name net x y} {
   return $cell
 }
 
-# The input pin of the hardened block under a point, nearest to it
-proc antenna_block_pin {block x y} {
-  set best ""
-  set best_distance 0
+# The hardened block's pins that feed a gate under a point inside it. The
+# block's own routed database (ANTENNA_BLOCK_DB) tells which cell lies under
+# the point and which of its inputs come from the block's pins. In r24 the
+# pin nearest the marker (table_address[6]) was not the gate's: the gates
+# under r24's two markers inside u_channel1 are hold2687 on table_write and
+# hold2796 on table_request.
+proc antenna_block_pins {block x y} {
+  set pins {}
   foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
     set box [$inst getBBox]
     if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
-      set pin_box [$iterm getBBox]
-      set distance [expr {abs(([$pin_box xMin] + [$pin_box xMax]) / 2 - $x) + abs(([$pin_box yMin] + [$pin_box yMax]) / 2 - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
-        set best $iterm
-        set best_distance $distance
+    if {![info exists ::antenna_inner]} {
+      if {![info exists ::env(ANTENNA_BLOCK_DB)] || ![file exists $::env(ANTENNA_BLOCK_DB)]} {
+        error "antenna eco: a marker inside [$inst getName], and no block database in ANTENNA_BLOCK_DB"
+      }
+      set db [odb::dbDatabase_create]
+      odb::read_db $db $::env(ANTENNA_BLOCK_DB)
+      set ::antenna_inner [[$db getChip] getBlock]
+    }
+    set inner $::antenna_inner
+    if {[$inner getName] ne [$master getName]} {
+      error "antenna eco: ANTENNA_BLOCK_DB holds [$inner getName], not [$master getName]"
+    }
+    # The point in the block's own coordinates
+    set die [$inner getDieArea]
+    set width [expr {[$die xMax] - [$die xMin]}]
+    set height [expr {[$die yMax] - [$die yMin]}]
+    set dx [expr {$x - [$box xMin]}]
+    set dy [expr {$y - [$box yMin]}]
+    switch [$inst getOrient] {
+      R0 { set lx $dx; set ly $dy }
+      MX { set lx $dx; set ly [expr {$height - $dy}] }
+      MY { set lx [expr {$width - $dx}]; set ly $dy }
+      R180 { set lx [expr {$width - $dx}]; set ly [expr {$height - $dy}] }
+      default { error "antenna eco: [$inst getName] has orientation [$inst getOrient]" }
+    }
+    set lx [expr {$lx + [$die xMin]}]
+    set ly [expr {$ly + [$die yMin]}]
+    foreach cell [$inner getInsts] {
+      set cell_master [$cell getMaster]
+      if {[$cell_master isFiller] || [$cell_master isBlock]} continue
+      set cell_box [$cell getBBox]
+      if {$lx < [$cell_box xMin] || $lx > [$cell_box xMax] || $ly < [$cell_box yMin] || $ly > [$cell_box yMax]} continue
+      foreach iterm [$cell getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL"} continue
+        foreach bterm [$net getBTerms] {
+          set pin [$inst findITerm [$bterm getName]]
+          if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+            lappend pins $pin
+            puts "antenna eco: inside [$inst getName], [$cell getName] ([$cell_master getName]) takes [[$iterm getMTerm] getName] from the pin [$bterm getName]"
+          }
+        }
       }
     }
   }
-  return $best
+  return $pins
 }
 
 # The standard cell under each marker's centre
@@ -82,15 +121,16 @@ foreach marker $markers {
     }
   }
   if {$found eq ""} {
-    # A gate inside a hardened block: its net reaches it through the
-    # block's input pin nearest the marker, and the diode goes on the top's
-    # side of that pin
-    set pin [antenna_block_pin $block $x $y]
-    if {$pin eq ""} {
-      error "antenna eco: no standard cell or block input under the marker at ($x1, $y1), ratio $ratio"
+    # A gate inside a hardened block: the diode goes on the top's side of
+    # the block's pins that feed it
+    set pins [antenna_block_pins $block $x $y]
+    if {![llength $pins]} {
+      error "antenna eco: no standard cell, nor a block's gate fed from its pins, under the marker at ($x1, $y1), ratio $ratio"
     }
-    dict set block_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] $pin
-    puts "antenna eco: marker at ($x1, $y1), ratio $ratio, inside [[$pin getInst] getName], at its pin [[$pin getMTerm] getName]"
+    foreach pin $pins {
+      dict set block_pins [[$pin getInst] getName]/[[$pin getMTerm] getName] $pin
+      puts "antenna eco: marker at ($x1, $y1), ratio $ratio, inside [[$pin getInst] getName], at its pin [[$pin getMTerm] getName]"
+    }
     continue
   }
   dict set flagged [$found getName] $found
@@ -102,17 +142,27 @@ source $::env(FASTROUTE_TCL)
 source $::env(FLOW_PROJECT)/flow/scripts/global_route_layers.tcl
 global_route -start_incremental
 
-# A diode on each signal input net of each flagged cell, the clock aside
+# A diode on each signal input net of each flagged cell, the clock aside.
+# A spare cell's signal inputs are tie nets, so on a flagged spare flop the
+# gate is its clock pin's, and the diode goes on its clock net: r24's channel
+# GDS held spare_9_flop_0's clock pin at 201.0, hung by the tree builder on a
+# trunk net 247 um away.
 # ANTENNA_ECO_PREFIX names the diodes, so that a later ECO on a database
 # that already holds this step's diodes gives its own new names
 set prefix [expr {[info exists ::env(ANTENNA_ECO_PREFIX)] ? $::env(ANTENNA_ECO_PREFIX) : "eco_antenna_"}]
 set nets [dict create]
 set count 0
 dict for {name inst} $flagged {
+  set spare [string match spare_* $name]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] ne "SIGNAL"} continue
-    if {[$iterm getSigType] eq "CLOCK"} continue
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    set clock [expr {[$iterm getSigType] eq "CLOCK" || [$net getSigType] eq "CLOCK"}]
+    if {$spare} {
+      if {!$clock} continue
+    } elseif {$clock || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
     if {[dict exists $nets [$net getName]]} continue
     dict set nets [$net getName] $net
     set cell [antenna_diode $block $diode $prefix[incr count] $net {*}[$inst getLocation]]

@@ -67,8 +67,19 @@ set channel_registers [expr {[clock_pins_mean $channel_clocks clk_core slow] + $
 puts [format "channel registers at %.3f ns (insertion %.3f ns), top registers at %.3f ns" \
   $channel_registers $insertion [clock_mean clk_core slow]]
 if {$channel_registers > [clock_mean clk_core slow]} {
-  schedule_behind u_core_clock_mux/u_mux/X clk_core $channel_registers sg13g2_buf_2 core_clock_delay \
-    [get_pins channel_clock_trunk/A]
+  # The stages go on the net that feeds the channels' trunk, the trunk kept
+  # ahead of them. The slew repair can have put a buffer between the clock
+  # mux and the trunk: in r24 clock_slew_2 did, the stages went ahead of it,
+  # the channel clock pins moved 1.07 ns later with the top's registers, and
+  # the block's skew read 1.53 ns at the slow corner (limit 0.80 ns).
+  set trunk_input [get_pins channel_clock_trunk/A]
+  set trunk_driver [clock_net_pins [get_nets -of_objects $trunk_input] output]
+  if {[llength $trunk_driver] != 1} {
+    error "top tree: the channels' trunk has [llength $trunk_driver] drivers"
+  }
+  puts "top registers scheduled behind [get_full_name $trunk_driver], the channels' trunk kept ahead"
+  schedule_behind [get_full_name $trunk_driver] clk_core $channel_registers sg13g2_buf_2 core_clock_delay \
+    $trunk_input
 } else {
   schedule_late $channel_clocks clk_core [expr {-$insertion}] sg13g2_buf_2 channel_clock_delay
 }
