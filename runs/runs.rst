@@ -57,4 +57,6 @@ r21   mcc_channel  1.2     placement   n/a       n/a        n/a     n/a       n/
 r22   mcc_channel  1.2     CTS         n/a       n/a        n/a     n/a       n/a    stopped, spare gate ODB-0370
 r23   mcc_channel  1.2     sign-off    +0.061    0.0        +0.038  0         0      453,500 um2, 25.775 mW, PASS
 r23   mcc_top      1.2     ECO         n/a       n/a        n/a     n/a       n/a    stopped, antenna marker in channel
+r24   mcc_channel  1.2     sign-off    +0.061    0.0        +0.038  0         0      453,497 um2, 25.775 mW, PASS
+r24   mcc_top      1.2     sign-off    +0.098    0.0        +0.030  0         0      357,408 um2, 121.82 mW, FAIL
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================
