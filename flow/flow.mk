@@ -60,17 +60,20 @@ define level_eco
 	$(2) FLOW_VARIANT=$(3)_eco do-6_report do-gds
 endef
 
+# The antenna ECO comes first, on the routed level, so that the timing ECO
+# stage repairs what its diodes and new routes cost: in r26, run after the
+# timing stage, it left the channel's setup at +0.041 ns (+0.061 ns before).
 channel-eco:
-	$(call level_eco,mcc_channel,$(ORFS_CHANNEL),$(CHANNEL_VARIANT),)
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) channel-antenna-eco \
-	  CHANNEL_VARIANT=$(CHANNEL_VARIANT)_eco
+	  CHANNEL_VARIANT=$(CHANNEL_VARIANT)
+	$(call level_eco,mcc_channel,$(ORFS_CHANNEL),$(CHANNEL_VARIANT),)
 
 top-eco:
-	$(call level_eco,mcc_top,$(ORFS_TOP) CHANNEL_VARIANT=$(CHANNEL_VARIANT),$(TOP_VARIANT),-D channel=$(CHANNEL_RESULTS))
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-antenna-eco \
-	  TOP_VARIANT=$(TOP_VARIANT)_eco CHANNEL_VARIANT=$(CHANNEL_VARIANT)
+	  TOP_VARIANT=$(TOP_VARIANT) CHANNEL_VARIANT=$(CHANNEL_VARIANT)
+	$(call level_eco,mcc_top,$(ORFS_TOP) CHANNEL_VARIANT=$(CHANNEL_VARIANT),$(TOP_VARIANT),-D channel=$(CHANNEL_RESULTS))
 
-# Antenna ECO on a routed level, inside its ECO variant: the kit's antenna
+# Antenna ECO on a routed level, ahead of its timing ECO stage: the kit's antenna
 # deck, with a diode counted only by its own area and the limit lowered by
 # ANTENNA_ECO_MARGIN percent, runs on the level's GDS (the top's with the
 # channels merged); each gate it flags gets a diode on its cell's signal

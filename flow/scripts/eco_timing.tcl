@@ -192,6 +192,29 @@ proc stronger_cell {master} {
   return $best
 }
 
+# A buffer at a cell's place that takes over the loads of its output
+proc eco_drive_buffer {inst cell} {
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { set output $iterm }
+  }
+  if {$output eq "NULL"} {
+    error "eco: [$inst getName] has no connected output"
+  }
+  set name eco_drive_[incr ::eco_drive_count]
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $cell] $name]
+  set net [$output getNet]
+  set inner [odb::dbNet_create $::block ${name}_net]
+  $output disconnect
+  $output connect $inner
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm X] connect $net
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "eco: $name ($cell) beside [$inst getName] ([[$inst getMaster] getName]), which has no stronger size, drives [$net getName]"
+}
+set ::eco_drive_count 0
+
 # Drivers of the nets over a slew or capacitance limit, from the checks'
 # own report
 proc electrical_drivers {} {
@@ -277,7 +300,11 @@ for {set round 1} {$round <= 3} {incr round} {
     set master [[[$::block findInst $name] getMaster] getName]
     set stronger [stronger_cell $master]
     if {$stronger eq ""} {
-      puts "eco: $name ($master) has no stronger size"
+      # A buffer beside the driver takes over its loads: in r26
+      # u_regfile/_3385_ (sg13g2_o21ai_1, the function's only size) drove
+      # 897 um of wire to a clock gate's enable, 2.88 ns against 2.51 ns
+      eco_drive_buffer [$::block findInst $name] sg13g2_buf_4
+      incr resized
       continue
     }
     replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $stronger
