@@ -761,6 +761,15 @@ is 27.7 mW a channel and 21.4 mW of the top's own, 132 mW for the block. The
 goals, with room for estimates that prove high, are 30.0 mW a channel and
 173.0 mW for the block, 10% below release 1.1.
 
+After run r24 (record *r24: release 1.2's second clean run*) the top's tree
+changes in two ways that P1 did not foresee: it may take ``sg13g2_buf_8``
+beside ``sg13g2_buf_4``, and a register more than 150 um from its leaf
+driver gets an ``sg13g2_buf_4`` beside it. Routed, the top's
+``sg13g2_buf_4`` trunk and the long leaves of its gated clocks missed the
+clock slew limit and the capture registers' scheduled offsets, which the
+placement-stage estimate had met. The cost in clock power is read from the
+release run, not estimated here.
+
 Left as they are: the ten ``sg13g2_buf_2`` stages ahead of the top's
 register tree, which move the top's registers to the channels' insertion
 delay and take about 0.1 mW in all; the NCO table macro, read every cycle

@@ -1,0 +1,99 @@
+=====================================================================
+r26: release 1.2's third clean run (channel signed off, top failed)
+=====================================================================
+
+Commit f995f02, ``make signoff VARIANT=r26 SIGNOFF_OUT=build/signoff/r26``
+on a clean clone, with the fixes of record *r24*: the top's clock leaf
+reach, a tree that may take ``sg13g2_buf_8``, the delay stages behind the
+driver of the channels' trunk, and the antenna ECO at both levels (after the
+timing ECO stage), mapping markers inside a channel through its database and
+repairing with the router's diodes.
+
+The tool's lines (excerpt)::
+
+   SIGNOFF PASS mcc_channel: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   FAIL  electrical   17 of 19 items passed, 115 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst
+           u_regfile/g_channel[2].u_delay_gate/u_cell/GATE 2.922 ns (at most 2.507),
+           u_regfile/_3385_/Y 2.917 ns (at most 2.507)
+   SIGNOFF FAIL mcc_top (not signed off): 28 passed; failed: electrical
+   SIGNOFF PASS mcc_channel: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF FAIL mcc_top (not signed off): 29 passed; failed: electrical
+
+The first two are the whole runs, the last two the ``--release`` runs; the
+mutant proofs passed at both levels under ``--release``. The top's clocks
+item passed (worst clock pin slew 130 ps at the typical corner, against 241
+ps in r24) and so did its antenna item.
+
+========================  =========  =========  =========  ============
+Figure                    r17 (1.1)  r24        r26        Target
+========================  =========  =========  =========  ============
+Block power (mW)          192.5      121.82     122.51     at most 173.0
+Channel power (mW)        40.50      25.775     25.778     at most 30.0
+Top's own power (mW)      30.52      18.72      19.40      plan 21.4
+  top clock network                  6.56       7.30
+Channel setup (ns)        +0.166     +0.061     +0.041     at least +0.050
+Channel hold (ns)         +0.049     +0.038     +0.038     at least +0.020
+Top setup (ns)            +0.076     +0.098     +0.192     at least +0.050
+Top hold (ns)             +0.055     +0.030     +0.029     at least +0.020
+Top skew (sign-off, ns)              0.928      0.711
+Channel cell area (um2)   463,601    453,497    453,524    at most 463,601
+Top cell area (um2)       368,936    357,408    355,798    at most 368,936
+========================  =========  =========  =========  ============
+
+The top's clock network took 0.74 mW more than r24's, for the 95 leaf-reach
+buffers and the ``sg13g2_buf_8`` stages of its tree.
+
+What failed and why
+===================
+
+Electrical, at the top: ``u_regfile/_3385_``, an ``sg13g2_o21ai_1`` (the
+function's only size), drives 897 um of wire to the enable of
+``g_channel[2]``'s delay clock gate, 500 um away. The timing ECO stage found
+it (2.88 ns against 2.51 ns) and stopped there: it only sizes drivers up.
+Fix (commit 79aaa29): a driver with no stronger size gets an
+``sg13g2_buf_4`` beside it that takes over its loads.
+
+Channel setup +0.041 ns, under the +0.050 ns target though sign-off passes
+at 0: the channel's antenna ECO (12 gate areas at 180 or more, 5 diodes)
+ran after the timing ECO stage, and its diodes and new routes cost 0.019 ns
+on the worst path, ``u_nco/sine[14]`` to ``u_mixer/product_sum[94]``, which
+the timing stage had left at +0.061 ns in r24. Fix (79aaa29): the
+antenna ECO runs first, on the routed level, and the timing ECO stage then
+repairs against an extraction that includes its diodes.
+
+The antenna ECO at the top flagged 36 gate areas in its first round (none
+at 200 or more, none inside a channel) and 6 in its second.
+
+Worst paths
+===========
+
+``make worst-paths VARIANT=r26 SIGNOFF_OUT=build/signoff/r26`` on the
+clone, the functional mode's worst over its corners (global route: the
+flow's own timing on ``5_1_grt.odb``; routed: sign-off's extraction of the
+routed level before the timing ECO stage; sign-off: the signed database):
+
+.. code-block:: text
+
+   mcc_channel
+   - global route, setup: +0.172 ns, u_control/phase[0] to u_farrow/g_rail[1].sum_reg[18]
+   - global route, hold:  +0.050 ns, u_mixer/out_q[0] to out_q[0]
+   - routed, setup:       +0.059 ns, u_nco/cosine[14] to u_mixer/product_sum[17] (slow)
+   - routed, hold:        +0.029 ns, u_farrow/g_rail[0].h1[0] to u_farrow/g_rail[0].centre[0] (fast)
+   - sign-off, setup:     +0.041 ns, u_nco/sine[14] to u_mixer/product_sum[94] (slow)
+   - sign-off, hold:      +0.038 ns, u_farrow/g_rail[0].d3[0] to u_farrow/g_rail[0].centre[2] (fast)
+   mcc_top
+   - global route, setup: -0.020 ns, u_estimator/offset[1] to u_estimator/loop_error[10]
+   - global route, hold:  +0.017 ns, u_regfile/lock_window[12] to u_estimator/window_high[12]
+   - routed, setup:       -0.160 ns, u_estimator/count[22] to u_estimator/in_window (slow)
+   - routed, hold:        +0.046 ns, scan_in[17] to u_ingress/port_data[27] (fast)
+   - sign-off, setup:     +0.192 ns, u_estimator/count[1] to u_estimator/marker_mu[41] (slow)
+   - sign-off, hold:      +0.046 ns, scan_in[17] to u_ingress/port_data[27] (fast)
+
+The channel's flow reads its routed worst path 0.11 ns better than sign-off
+does; the top's, 0.14 ns better (the report's -0.020 ns at global route
+against sign-off's -0.160 ns before the ECO stage), against 0.9 ns in r14;
+the timing ECO stage, on sign-off's extraction, closes the rest. Not
+explained: the global route stage's own repair log of the top ended at
++0.122 ns, where this report, on the same database and constraints, reads
+-0.020 ns.

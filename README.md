@@ -25,28 +25,40 @@ configuration, transfer, estimator and loop registers, and spare cells at
 both levels. Release 1.2 is **not signed off**: no clean `make signoff` run
 of it has passed yet, and `signoff/pending` lists what is open.
 
-| Item | Release 1.1 (r17) | r19 (failed sign-off) | r23 (channel PASS, top not signed off) | Target |
+| Item | Release 1.1 (r17) | r24 (top failed) | r26 (top failed) | Target |
 |---|---|---|---|---|
-| Block power, typical corner, bench workload | 192.5 mW | 119.94 mW | not run | at most 173.0 mW |
-| Channel power | 40.50 mW | 25.50 mW | 25.775 mW | at most 30.0 mW (plan 27.7) |
-| Top's own power | 30.52 mW | 17.9 mW | not run | plan 21.4 mW |
-| Channel cell area | 463,601 um2 | 454,498 um2 | 453,500 um2 | at most 463,601 um2 |
-| Top cell area | 368,936 um2 | 349,869 um2 | not run | at most 368,936 um2 |
-| Channel setup / hold | +0.166 / +0.049 ns | +0.074 / +0.045 ns | +0.061 / +0.038 ns | +0.050 / +0.020 ns |
-| Top setup / hold | +0.076 / +0.055 ns | +0.249 / +0.049 ns | not run | +0.050 / +0.020 ns |
-| Spare cells | none | clusters of 14, about 1% of each level's cells | 22 clusters in the channel | about 1% a level |
+| Block power, typical corner, bench workload | 192.5 mW | 121.82 mW | 122.51 mW | at most 173.0 mW |
+| Channel power | 40.50 mW | 25.775 mW | 25.778 mW | at most 30.0 mW (plan 27.7) |
+| Top's own power | 30.52 mW | 18.72 mW | 19.40 mW | plan 21.4 mW |
+| Channel cell area | 463,601 um2 | 453,497 um2 | 453,524 um2 | at most 463,601 um2 |
+| Top cell area | 368,936 um2 | 357,408 um2 | 355,798 um2 | at most 368,936 um2 |
+| Channel setup / hold | +0.166 / +0.049 ns | +0.061 / +0.038 ns | +0.041 / +0.038 ns | +0.050 / +0.020 ns |
+| Top setup / hold | +0.076 / +0.055 ns | +0.098 / +0.030 ns | +0.192 / +0.029 ns | +0.050 / +0.020 ns |
+| Channel sign-off, whole / `--release` | PASS / PASS | PASS / PASS | PASS / PASS | PASS |
+| Top sign-off, whole / `--release` | PASS / PASS | FAIL / FAIL (antenna, clocks) | FAIL / FAIL (electrical) | PASS |
+| Spare cells | none | 22 clusters of 14 in the channel (308 cells), 12 at the top (168) | as r24 | about 1% a level |
 
+Power is sign-off's `power_mw` at the typical corner on the bench's
+workload; the block's figure counts each channel with its own run's power.
 r19 (commit b1d2c11) failed on the spare cells' clock pins and supplies and
-on 37 gated clock pins at the top over the 150 ps clock slew limit; the
-fixes are in the mainline, and r21 and r22 stopped early on the spare
-cells' handling, since fixed (record `runs/r19_first_gated_run.rst`). r23
-(commit 031df55) built both levels to GDS; the channel's sign-off gave
-SIGNOFF PASS (whole; `--release` not run), and the top stopped in its
-antenna ECO on two stricter-deck markers inside a channel, which the script
-did not expect; the fix (commit 86bad0c) has not run yet (record
-`runs/r23_release_1_2_attempt.rst`). The
-power breakdown of release 1.1 that the plan is built on is record
-`runs/r18_power_breakdown.rst`. Releases 1.1 and 1.0 are rebuilt from their
+on 37 gated clock pins over the 150 ps clock slew limit (record
+`runs/r19_first_gated_run.rst`); r23 stopped in the top's antenna ECO
+(record `runs/r23_release_1_2_attempt.rst`). r24 (commit 60d7599) ran
+`make signoff` to its end: the channel passed whole and under `--release`,
+and the top failed on an antenna net that its ECO had rerouted, on 241 ps of
+clock slew at gated leaves whose driver sat up to 620 um from its registers,
+and in the own checks on the stricter antenna deck and the block's clock
+skew (1.53 ns), from a slew buffer that had put the channels' trunk behind
+the top's delay stages (record `runs/r24_release_1_2_attempt.rst`). r26
+(commit f995f02) carries the fixes: the top's clocks and antenna items
+passed, and the top's sign-off failed only on the slew of one net, an
+`sg13g2_o21ai_1` driving 897 um that the timing ECO could not size up, and
+the channel's setup fell to +0.041 ns, under the +0.050 ns target, when the
+antenna ECO ran after the timing ECO (record
+`runs/r26_release_1_2_attempt.rst`). Commit 79aaa29 runs the antenna ECO
+ahead of the timing ECO at both levels and lets the timing ECO buffer a
+driver with no stronger size. The power breakdown of release 1.1 that the
+plan is built on is record `runs/r18_power_breakdown.rst`. Releases 1.1 and 1.0 are rebuilt from their
 own commits:
 
 ```
@@ -226,6 +238,7 @@ and the failure for those added in the first full pass.
 | `make check-hold-share` | hold-buffer share of cell area per level | the limit tightened to 0.1% |
 | `make skew-schedule` | the skew schedule report for chip integration: every scheduled pin by name, planned against achieved offset at the slow and fast corner, per-level skew and insertion, hold-buffer share; fails on a pin outside 150 ps, a pin missing or extra against the RTL's registers | a 1 ps tolerance (18 figures); a wrong plan; a missing register |
 | `make check-antenna` | the kit's antenna deck with a diode counted only by its own area, on the top's GDS with the channels merged; fails on any marker, a deck edit that does not apply or a missing report | r12's GDS (30 markers, three nets into SRAM inputs in each channel) |
+| `make worst-paths` | a report, not a gate: each level's worst setup and hold path at global route (the flow's own timing on its globally routed database), on the routed database before the timing ECO stage and at sign-off; fails on a missing report or log line | a flow log without its hold line |
 | `make check-handoff` | the hand-off set read in a fresh OpenSTA session per level, mode and corner: no unmatched constraint name, no unannotated net, no Liberty view missing arcs, worst setup and hold within 5 ps of sign-off's | the top's typical view without the channel's arcs (before the top read the channel's typical view) |
 | `make eco-source` case comparison | every case file of the patched copy written again, unchanged, by the patched model | a case file with one word changed |
 | `make eco-except-check` | the cells that the ECO removed are exactly those that `signoff/mcc_top_eco.toml` excepts from frozen placement | the configuration with one removed cell left out of its list |
@@ -277,18 +290,21 @@ CI (`.ci/run`) installs what these use and calls it.
 | `make cases` | regenerates `tests/cases/` from the model |
 | `make channel-place`, `make top-place` | the flow through placement |
 | `make channel-final`, `make top-final` | the flow to GDS |
-| `make channel-eco` | timing ECO on the routed channel against sign-off's parasitics, into the variant `CHANNEL_VARIANT_eco` |
+| `make channel-eco` | timing ECO on the routed channel against sign-off's parasitics, into the variant `CHANNEL_VARIANT_eco`, followed by `make channel-antenna-eco` |
 | `make channel-abstract`, `make top-abstract` | LEF and timing views, one corner a session |
 | `make signoff` | `make levels`, sign-off of both levels whole and under `--release`, the own checks and the hand-off set with its check (`VARIANT=` names the build) |
 | `make handoff` | GDS (the top with the channels merged), LEF, Liberty per corner, netlists, SPEF per corner, stand-alone SDC per mode and corner, and the skew schedule of both levels into `build/handoff/`, with `MANIFEST.tsv` |
 | `make top-eco` | the same ECO on the routed top, into `TOP_VARIANT_eco`, followed by `make top-antenna-eco` |
-| `make top-antenna-eco` | the kit's antenna deck, a diode counted only by its own area and the limit lowered by 10%, on the routed top's GDS; a diode on each signal input of each flagged cell, the nets routed again, then the final report and GDS |
+| `make top-antenna-eco`, `make channel-antenna-eco` | the kit's antenna deck, a diode counted only by its own area and the limit lowered by 10%, on the routed level's GDS (the top's with the channels merged); a diode on each signal input of each flagged cell (for a gate inside a channel, on the top's side of the channel pins that feed it; for a spare flop, on its clock net), the nets routed again, the router's own diode repair, then the final report and GDS; up to two rounds |
 | `make check-scan`, `make check-xprop`, `make check-static` | the project's own checks |
 | `make skew-schedule` | the skew schedule report, `build/checks/static/skew_schedule.rst` |
 | `make check-handoff` | the hand-off set in a fresh OpenSTA session against sign-off |
 | `make check-antenna` | the stricter antenna check of the hand-off GDS |
 | `make density-report` | the kit's density deck on the hand-off GDS: how far the block's own shapes are from each density rule, for the chip's fill (a report, not a sign-off item) |
 | `make drc-extra` | the kit's full DRC, main and extra rules (density aside), on one level's hand-off GDS (`DRC_EXTRA_LEVEL=`): the markers of each rule and those inside the kit's SRAMs (a report, not a sign-off item) |
+| `make worst-paths` | each level's worst setup and hold path at global route, routed before the timing ECO stage and at sign-off, into `build/checks/worst_paths/` (after `make signoff` with the same `VARIANT` and `SIGNOFF_OUT`) |
+| `make spare-list` | the spare cells of both routed levels by cluster, kind and location, into `build/checks/spares/` |
+| `make power-breakdown` | power by unit and group of both levels from sign-off's power step, into `build/checks/power/` |
 | `make block-picture` | the picture of the whole block from the top's GDS |
 | `make levels` | both levels from a clean build to GDS through their ECO stages, with their views |
 | `make eco-source` | for a functional ECO after tapeout (`ECO_PATCH_FILE=` names the patch in `eco/`): the patched copy of the checkout in `build/eco/src`, its cases and `build/eco/design.json` |
