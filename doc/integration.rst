@@ -30,30 +30,87 @@ Release 1.2 (in progress, not released)
 Release 1.2 lowers the block's power at the same pins, outline, clocks,
 latency and function, and carries spare cells for a metal-only change. It
 is not signed off yet: the current release for integration stays 1.1. What
-will change for chip integration, as far as the mainline's runs show so far
-(run r19, not signed off, record *r19 to r21: first full runs of the gated
-RTL*):
+changes for chip integration, as the mainline's runs show so far (runs r24
+and r26, records *r24* and *r26: release 1.2's second and third clean
+runs*; in both the channel passed sign-off whole and under ``--release`` and
+the top failed):
 
 - Pins, outline, clocks, latency and the register map: no change. The
   back-off of release 1.1 is now in the RTL rather than made as an ECO.
 - The channel's views (abstract LEF and the three Liberty views) are new,
-  since both levels are built again from the RTL. The channel's clock
-  insertion and its clock pin's arrival in the top are rebuilt with the
-  new tree of ``sg13g2_buf_4`` leaves below an ``sg13g2_buf_8`` root.
-- Power: r19 read 119.94 mW for the block on the bench's workload at the
-  typical corner, against release 1.1's 192.5 mW, with 25.50 mW a channel
-  and 17.9 mW of the top's own. These are figures of a run that failed
-  sign-off for other reasons. In run r23 the channel passed sign-off at
-  25.775 mW (record *r23: release 1.2's first clean run*); the top was not
-  signed off. The released figure will come from the release run.
+  since both levels are built again from the RTL. The channel's tree is
+  ``sg13g2_buf_4`` leaves below an ``sg13g2_buf_8`` root; its insertion
+  read 2.69 ns from its clock pin at the slow corner in r24 (limit 2.70 ns),
+  against 1.88 ns in release 1.1. The top's tree places the channel clock
+  pins and matches its own registers to the channels' as before.
+- Power, sign-off's figure at the typical corner on the bench's workload:
+  122.51 mW for the block in r26 (25.778 mW a channel, 19.40 mW of the
+  top's own), against release 1.1's 192.5 mW. It is the figure of a run
+  whose top failed sign-off; the released figure will come from the
+  release run.
 - Spare cells: clusters of 14 cells (three ``sg13g2_nand2_2``, three
   ``sg13g2_nor2_2``, three ``sg13g2_inv_2``, one ``sg13g2_mux2_2``, two
   ``sg13g2_buf_4``, one ``sg13g2_sdfrbpq_1`` on the level's clock, one
   ``sg13g2_slgcp_1`` on the level's clock), about 1% of each level's logic
   cells, with inputs tied low through ``sg13g2_tielo`` cells and outputs
-  open, named ``spare_<cluster>_<kind>_<n>``. ``make spare-list`` lists them
-  by level, kind and location from the routed databases; the list of the
-  release will be given here with its run.
+  open, named ``spare_<cluster>_<kind>_<n>``. A flagged spare flop's clock
+  net may carry an antenna diode. The clusters as ``make spare-list`` read
+  them from r26's routed databases (each level's own coordinates, in um).
+  They are placed before the tree; the flop and the clock gate of each
+  stay free for the tree step and are fixed after it, so at the top the
+  clusters' centres moved by up to 1 um between r24 and r26:
+
+   mcc_channel, 22 clusters, 308 cells:
+
+   =======  ===========  ===========  ==========  ==========  ==========================================
+   Cluster  Centre x um  Centre y um  Span x um   Span y um   Cells
+   =======  ===========  ===========  ==========  ==========  ==========================================
+   spare_1        301.0        681.5        16.6        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_2        312.3        122.0        15.6        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_3        312.0        517.9        26.9        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_4        904.8        662.0        31.2        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_5        502.4        665.3        17.0        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_6        714.9        665.3        27.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_7       1115.7        502.7        26.9        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_8       1082.7        312.7        20.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_9        695.0        156.9        15.6        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_10       1097.5        671.5        25.9        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_11        709.1        308.6        23.0        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_12        731.3        310.8        12.2        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_13        508.9        301.3        13.0        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_14        906.8        313.7        21.1        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_15        114.3        712.0        17.0        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_16        905.1        507.9        20.9        26.5  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_17        707.2        500.6        27.4        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_18        115.5        309.4        19.0        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_19        503.9        498.7        28.1        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_20        312.5        307.8        20.9        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_21        123.3        511.7        17.5        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_22        493.4        125.6        21.4        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   =======  ===========  ===========  ==========  ==========  ==========================================
+
+   Kinds: gate sg13g2_slgcp_1 22, flop sg13g2_sdfrbpq_1 22, buf sg13g2_buf_4 44, mux2 sg13g2_mux2_2 22, inv sg13g2_inv_2 66, nor2 sg13g2_nor2_2 66, nand2 sg13g2_nand2_2 66
+
+   mcc_top, 12 clusters, 168 cells:
+
+   =======  ===========  ===========  ==========  ==========  ==========================================
+   Cluster  Centre x um  Centre y um  Span x um   Span y um   Cells
+   =======  ===========  ===========  ==========  ==========  ==========================================
+   spare_1       1520.8       1122.1        21.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_2       1522.3       1320.8        18.0        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_3       1520.1       1519.3        19.9        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_4       1531.5        719.5        21.6        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_5       1521.3        919.6        16.3        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_6       1517.0        522.4        21.4        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_7       1340.9        719.5        15.1        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_8       1511.3       1701.0        19.9        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_9       1351.9        911.5        21.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_10       1351.3       1123.2        22.3        26.5  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_11       1361.4       1526.9        20.6        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_12       1360.4       1321.4        21.1        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   =======  ===========  ===========  ==========  ==========  ==========================================
+
+   Kinds: gate sg13g2_slgcp_1 12, flop sg13g2_sdfrbpq_1 12, buf sg13g2_buf_4 24, mux2 sg13g2_mux2_2 12, inv sg13g2_inv_2 36, nor2 sg13g2_nor2_2 36, nand2 sg13g2_nand2_2 36
 
 Release 1.1
 ===========
