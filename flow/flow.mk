@@ -36,6 +36,12 @@ channel-final:
 # ORFS command, variant, sign-off options.
 ECO_SETUP_MARGIN ?= 0.05
 ECO_HOLD_MARGIN ?= 0.03
+# Shift hold of the top keeps more: the flat session times the AXI inputs
+# from the mean scan_clk arrival over every register of the block, the
+# channels' too, and in r26 read u_transfer/table_address[7] at +0.006 ns
+# flat against +0.029 ns at the top's own sign-off.
+ECO_SHIFT_HOLD_MARGIN_mcc_channel ?= $(ECO_HOLD_MARGIN)
+ECO_SHIFT_HOLD_MARGIN_mcc_top ?= 0.06
 ECO_SLEW_MARGIN ?= 10
 ECO_CAP_MARGIN ?= 10
 
@@ -50,7 +56,7 @@ define level_eco
 	  RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco_shift \
 	  ECO_STEP=shift ECO_SHIFT_SDC=$(FLOW_PROJECT)/constraints/$(1).shift.sdc \
 	  ECO_PARASITICS=$(FLOW_PROJECT)/build/signoff/$(1)_$(3)_parasitics/parasitics \
-	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	  ECO_HOLD_MARGIN=$(ECO_SHIFT_HOLD_MARGIN_$(1))
 	$(2) FLOW_VARIANT=$(3)_eco run \
 	  RUN_SCRIPT=$(FLOW_PROJECT)/flow/scripts/eco_timing.tcl RUN_LOG_NAME_STEM=6_eco ECO_STEP=func \
 	  ECO_PARASITICS=$(FLOW_PROJECT)/build/signoff/$(1)_$(3)_parasitics/parasitics \
