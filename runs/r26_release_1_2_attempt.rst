@@ -97,3 +97,96 @@ the timing ECO stage, on sign-off's extraction, closes the rest. Not
 explained: the global route stage's own repair log of the top ended at
 +0.122 ns, where this report, on the same database and constraints, reads
 -0.020 ns.
+
+Power before and after
+======================
+
+``make power-breakdown`` on r26's sign-off power steps (typical corner, the
+bench's workload, as sign-off's power item), against release 1.1's run r17
+(record *r18: where release 1.1's power goes*) and the plan's predictions
+(*Turracher-MCC design specification*, section *Power*, fixes P1 to P6).
+Power in mW.
+
+Channel, by unit:
+
+============  =========  ==========  =====  ======  =====================
+Unit          r17 (1.1)  Plan fix    r26    Change  Main change
+============  =========  ==========  =====  ======  =====================
+(glue)        12.81      P1 -8.4     2.81   -10.00  clock tree
+u_mixer       5.65       P5 -0.4     5.81   +0.16   clock network +0.51
+u_nco         5.47       P4 -0.4     4.81   -0.66   SRAM -0.32, registers
+u_farrow      5.40       (P1)        4.27   -1.13   clock network -1.05
+u_hb1         4.84       P2 -2.5     2.73   -2.11   registers -2.29
+u_hb2         4.16       P3 -1.1     3.20   -0.96   registers -1.23
+u_delay_line  1.97                   1.97   0.00
+u_control     0.18                   0.18   0.00
+Total         40.50      27.7        25.78  -14.72
+============  =========  ==========  =====  ======  =====================
+
+Channel, by group: clock network 14.00 to 4.35, registers 12.92 to 8.73,
+combinational 9.01 to 8.45, SRAM 4.57 to 4.25. The clock network moved from
+the common tree into the gated units (the mixer's, HB1's and HB2's leaves
+below their gates now count with them), so the units' rows read the net
+effect of P1 with their own fix.
+
+Top, its own power by unit:
+
+============  =========  ==========  =====  ======
+Unit          r17 (1.1)  Plan fix    r26    Change
+============  =========  ==========  =====  ======
+(glue)        14.75      P1 -7.4     6.98   -7.77
+u_estimator   6.11       (P6)        5.09   -1.02
+u_loop        3.87       (P6)        3.05   -0.82
+u_combiner    1.94                   1.94   0.00
+u_ingress     1.34                   1.34   0.00
+u_regfile     1.30       (P6)        0.29   -1.01
+u_transfer    0.52       (P6)        0.27   -0.25
+Total own     30.52      21.4        19.40  -11.12
+============  =========  ==========  =====  ======
+
+P6 as a whole was predicted at -1.7 mW and gave -3.10 mW. The top's clock
+network read 7.30 mW (r24, before the leaf-reach buffers and the
+``sg13g2_buf_8`` stages: 6.56 mW), against 15.23 mW in r17. The block:
+192.53 to 122.51 mW, against the plan's 132 mW and the 173.0 mW goal.
+
+Own checks
+==========
+
+``check-antenna`` (stricter deck, top's GDS with the channels merged): no
+marker. ``check-clocks``: passed at both corners; at the slow corner the
+block's skew 0.729 ns (limit 0.800), insertion from ``clk_core`` 4.308 ns
+(limit 5.100), ``clk_cfg`` against ``clk_core`` +0.009 ns, the estimator's
+capture registers at worst +0.102 ns from plan (limit 0.150).
+``check-scan``, ``check-xprop``, the floorplan (channel utilization 51.1%),
+the hold-buffer share (channel 0.71%, top 1.52%) and ``check-handoff``
+(every level, mode and corner within 0.05 ps of sign-off) passed; the
+hand-off set marks the top's sign-off as FAIL. Flat timing passed its own
+limits but missed the release's targets in two places: setup +0.046 ns
+(each channel's ``u_nco/sine[14]`` to ``u_mixer/product_sum[94]``, the
+channel's own worst, from its antenna ECO) and shift-mode hold +0.006 ns at
+the fast corner (``s_axil_awaddr[9]`` to ``u_transfer/table_address[7]``,
++0.029 ns at the top's own sign-off; the flat session times the AXI inputs
+from the mean ``scan_clk`` arrival over the channels' registers too).
+Commit 364787a lets the top's shift-mode hold repair keep 0.06 ns; it has
+not run yet.
+
+Mutant survivors listed by the tool under ``--release`` (weaknesses of the
+locked bench, listed and not removed): in the channel ``freq`` never reset,
+``u_control.locked`` stuck at 1 in the delay line's marker logic,
+``u_hb1.out_valid`` never reset, a constant bit in ``marker_valid``'s reset;
+at the top ``u_channel1.u_nco.read_delay[3]`` stuck at 1,
+``u_channel0.u_control.u_reset.second_stage_n`` stuck at 1,
+``u_regfile.read_accept`` stuck at 1 in ``s_axil_rresp``'s logic,
+``!enable`` stuck at 1 in ``u_channel3.u_nco.access_pending`` and
+``phase == 2'd0`` stuck at 1 in ``u_channel3.u_delay_line.period_marker``.
+
+Reports on r26's GDS
+====================
+
+``make drc-extra`` on the channel's GDS (record
+``runs/r26_drc_extra_channel.rst``): 1,536 markers, all
+``metal1_pin_Offgrid`` inside the kit's SRAM macros, as in r14; it took
+28 minutes. The top's ``make drc-extra`` and ``make density-report`` were
+started on r26's GDS; see the section below for what they gave.
+
+The layout picture (``make block-picture``) is ``runs/r26_block_gds.png``.

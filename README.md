@@ -57,7 +57,9 @@ the channel's setup fell to +0.041 ns, under the +0.050 ns target, when the
 antenna ECO ran after the timing ECO (record
 `runs/r26_release_1_2_attempt.rst`). Commit 79aaa29 runs the antenna ECO
 ahead of the timing ECO at both levels and lets the timing ECO buffer a
-driver with no stronger size. The power breakdown of release 1.1 that the
+driver with no stronger size, and 364787a lets the top's shift-mode hold
+repair keep 0.06 ns, for r26's flat shift hold of +0.006 ns; neither has
+been seen in a full run. The power breakdown of release 1.1 that the
 plan is built on is record `runs/r18_power_breakdown.rst`. Releases 1.1 and 1.0 are rebuilt from their
 own commits:
 
