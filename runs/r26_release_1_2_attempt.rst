@@ -186,7 +186,12 @@ Reports on r26's GDS
 ``make drc-extra`` on the channel's GDS (record
 ``runs/r26_drc_extra_channel.rst``): 1,536 markers, all
 ``metal1_pin_Offgrid`` inside the kit's SRAM macros, as in r14; it took
-28 minutes. The top's ``make drc-extra`` and ``make density-report`` were
-started on r26's GDS; see the section below for what they gave.
+28 minutes. ``make density-report`` on the top's GDS with the channels
+merged (``runs/r26_density.rst``): the same 13 rules as r14's below or
+above their limit, the block's own shapes within 0.5 points of r14's (for
+example global Metal1 25.7% against 26.0%, Metal2 12.7% against 12.5%,
+limit 35%), so the chip's fill must still cover the block. The top's
+``make drc-extra`` was started on r26's GDS at 23:35 and had not ended when
+this record was written.
 
 The layout picture (``make block-picture``) is ``runs/r26_block_gds.png``.
