@@ -195,3 +195,15 @@ limit 35%), so the chip's fill must still cover the block. The top's
 this record was written.
 
 The layout picture (``make block-picture``) is ``runs/r26_block_gds.png``.
+
+Run r27
+=======
+
+Commit 79aaa29 (the antenna ECO ahead of the timing ECO stage, and a buffer
+for a driver with no stronger size), ``make signoff VARIANT=r27`` on a clean
+clone, was still in the top's antenna ECO when this record was written. Its
+channel had been through both: the channel's antenna ECO flagged the same 12
+gate areas as r26's and put 5 diodes; then the timing ECO stage read setup
++0.041 ns and hold +0.028 ns on sign-off's extraction of that database, and
++0.060 and +0.038 ns after its repair (``6_eco.log``). No sign-off of r27 ran.
+Commit 364787a (the top's shift hold margin) is not in r27.
