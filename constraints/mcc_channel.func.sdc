@@ -27,8 +27,9 @@ set_timing_derate -late 1.05 -net_delay
 # Port budgets
 # Every far end is a top register in the spine. Samples, delay settings and
 # outputs meet the ingress, loop filter and combiner in the middle of the
-# spine, at most 0.7 mm from a pin: 0.5 ns clock to output and three repeated
-# wire stages of 0.2 ns, so a 2.0 ns budget leaves the top 0.9 ns. The
+# spine, up to about 0.96 mm from a pin on the final outline: 0.5 ns clock to
+# output and five repeated wire stages of 0.2 ns, so a 2.0 ns budget leaves
+# the top 0.5 ns. The
 # register file and the reset synchronizer sit at the north end, up to 1.8 mm
 # from a southern channel's pins: eight stages, 2.1 ns, so 3.0 ns.
 set outside [at_mean_arrival clk_core]

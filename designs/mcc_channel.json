@@ -39,10 +39,10 @@
     "plusargs": [
       "+test=workload",
       "+test=delay_sweep",
-      "+test=marker",
-      "+test=relock",
-      "+test=relock_next",
-      "+test=gaps",
+      "+test=marker +then=marker_constant",
+      "+test=relock +then=marker_drop",
+      "+test=relock_next +then=marker_long",
+      "+test=gaps +then=marker_step_down",
       "+test=full_scale",
       "+test=core_reset",
       "+test=impulse",

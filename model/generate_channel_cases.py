@@ -18,8 +18,9 @@ SAMPLE_RATE = 30.72e6
 CORE_RATE = 122.88e6
 PERIOD = 4
 
-# Cycles after an unlock in which the outputs are not judged, because the
-# specification does not give the cycle in which the lock drops
+# Cycles from an unlock in which the outputs are not judged. The marker_drop
+# case takes 1, so out_i, out_q and out_frame must be zero from the cycle
+# after the drop.
 UNLOCK_SLACK = 4
 
 
@@ -151,7 +152,7 @@ def periods_of(cycles, lock, end):
     return periods, missing, doubles
 
 
-def expected_outputs(cycles, nco_freq, table, hb1_taps, latency):
+def expected_outputs(cycles, nco_freq, table, hb1_taps, latency, slack=UNLOCK_SLACK):
     """Expected channel outputs per cycle, with the sample flag counts."""
     length = len(cycles)
     outputs = [{"care": True, "i": 0, "q": 0, "frame": False, "mu": 0} for _ in range(length)]
@@ -160,10 +161,14 @@ def expected_outputs(cycles, nco_freq, table, hb1_taps, latency):
     segments = locks(cycles)
 
     for lock, end in segments:
-        # An unlock must not meet a period's write
-        if end is not None:
-            assert (end - lock) % PERIOD in (0, 1), f"unlock in cycle {end} meets a write"
         periods, period_missing, period_doubles = periods_of(cycles, lock, end)
+
+        # An unlock in the cycle of a period's write is only allowed once the
+        # period's sample has arrived, because whether that write raises
+        # sample_missing is not specified
+        if end is not None and (end - lock) % PERIOD == 2:
+            arrived = any(cycles[c]["strobe"] for c in range(max(lock, end - 4), end))
+            assert arrived, f"unlock in cycle {end} meets the write of an empty period"
         missing += period_missing
         doubles += period_doubles
 
@@ -174,15 +179,14 @@ def expected_outputs(cycles, nco_freq, table, hb1_taps, latency):
             setting = cycles[lock + PERIOD * n + 2]["delay_setting"]
             for output in channel.period(word, frame, setting, nco_freq):
                 cycle = lock + latency + j
+                # A marker whose sample is not output goes with it
                 if cycle < last:
                     outputs[cycle].update(i=output.i, q=output.q, frame=output.frame, mu=output.mu)
-                else:
-                    assert not output.frame, f"marker in flight at the unlock in cycle {end}"
                 j += 1
 
         # The scan-mode reset clears the outputs before the cycle of its line
         if end is not None and not cycles[end]["scan_reset"]:
-            for cycle in range(end, min(length, end + UNLOCK_SLACK)):
+            for cycle in range(end, min(length, end + slack)):
                 outputs[cycle]["care"] = False
 
     return outputs, missing, doubles, segments
@@ -208,7 +212,7 @@ def output_words(outputs):
     return words
 
 
-def write_case(directory, name, stream, nco_freq, hb1_taps, latency, tail=80):
+def write_case(directory, name, stream, nco_freq, hb1_taps, latency, tail=80, slack=UNLOCK_SLACK):
     # Every case ends disabled in phase 0, so the sample flags have settled
     # by the end of the file
     stream.idle(tail)
@@ -217,7 +221,7 @@ def write_case(directory, name, stream, nco_freq, hb1_taps, latency, tail=80):
     stream.idle(tail)
     cycles = stream.cycles
     outputs, missing, doubles, segments = expected_outputs(cycles, nco_freq, standard_table(),
-                                                           hb1_taps, latency)
+                                                           hb1_taps, latency, slack)
 
     write_hex(directory / f"channel_{name}_in.hex", 16, input_words(cycles))
     write_hex(directory / f"channel_{name}_out.hex", 14, output_words(outputs))
@@ -503,6 +507,125 @@ def impulse(directory, hb1_taps, latency):
     write_case(directory, "impulse", stream, 0, hb1_taps, latency)
 
 
+def random_mu(generator, integer, count):
+    return [(integer << 16) | generator.randrange(0x10000) for _ in range(count)]
+
+
+def marker_constant(directory, hb1_taps, latency):
+    generator = random.Random(7110)
+    count = 720
+    words = noise(generator, count, 24000)
+    lock = 5
+
+    # Integer delay 16 and a marker every 16th sample, so each marked address
+    # is read in the period that writes the next marker. The setting then
+    # climbs to 200 with the markers going on, so several are held at once.
+    frames = set(range(20, 20 + 16 * 13, 16)) | set(range(260, 580, 16))
+    settings = random_mu(generator, 16, 240) + random_mu(generator, 200, count - 240)
+
+    stream = Stream(settings[0])
+    stream.set_enable(0, True)
+    regular(stream, lock, words, frames=frames)
+    for n, value in enumerate(settings):
+        stream.set_delay(lock + PERIOD * n, value)
+    write_case(directory, "marker_constant", stream, frequency_word(11e6), hb1_taps, latency)
+
+
+def marker_long(directory, hb1_taps, latency):
+    generator = random.Random(7111)
+    count = 2100
+    words = noise(generator, count, 24000)
+    lock = 7
+
+    # Integer delay 1,020, next to the length of the line, with markers 16 to
+    # 19 samples apart, so about 60 are in the line at once
+    frames = set()
+    sample = 8
+    while sample < count:
+        frames.add(sample)
+        sample += generator.choice((16, 16, 16, 17, 19))
+    settings = random_mu(generator, 1020, count)
+
+    stream = Stream(settings[0])
+    stream.set_enable(0, True)
+    regular(stream, lock, words, frames=frames)
+    for n, value in enumerate(settings):
+        stream.set_delay(lock + PERIOD * n, value)
+    write_case(directory, "marker_long", stream, frequency_word(-7e6), hb1_taps, latency)
+
+
+def marker_step_down(directory, hb1_taps, latency):
+    generator = random.Random(7112)
+    lock = 6
+
+    # Pairs of markers 16, 18 or 20 samples apart. In the period after the
+    # first one is read the setting falls to 0, so the line reads two samples
+    # a period and the second marker comes out while the first is in flight.
+    settings = []
+    frames = set()
+    for integer in (15, 12, 20, 24, 30):
+        for spacing in (16, 18, 20):
+            first = len(settings) + integer + 6
+            frames |= {first, first + spacing}
+            settings += random_mu(generator, integer, first + integer + 1 - len(settings))
+            settings += random_mu(generator, 0, integer + 20)
+    words = noise(generator, len(settings), 24000)
+
+    stream = Stream(settings[0])
+    stream.set_enable(0, True)
+    regular(stream, lock, words, frames=frames)
+    for n, value in enumerate(settings):
+        stream.set_delay(lock + PERIOD * n, value)
+    write_case(directory, "marker_step_down", stream, frequency_word(17e6), hb1_taps, latency)
+
+
+def marker_outputs(words, frames, setting, nco_freq, hb1_taps):
+    """Output indices j of one lock's markers at a constant delay setting."""
+    channel = Channel(standard_table(), hb1_taps)
+    indices = []
+    j = 0
+    for n, word in enumerate(words):
+        for output in channel.period(word, n in frames, setting, nco_freq):
+            if output.frame:
+                indices.append(j)
+            j += 1
+    return indices
+
+
+def marker_drop(directory, hb1_taps, latency):
+    generator = random.Random(7113)
+    nco_freq = frequency_word(7e6)
+    stream = Stream()
+    stream.set_enable(0, True)
+    lock = 5
+
+    # Each lock has markers on samples 4 and 20. Enable drops for one cycle,
+    # or relock pulses, from three cycles before the second marker's output
+    # to one cycle after it, and a sample in the next cycle locks again.
+    for kind in ("enable", "relock"):
+        for offset in (-3, -2, -1, 0, 1):
+            setting = delay_register(generator.randrange(1, 8), generator.random())
+            words = noise(generator, 48, 24000)
+            exit_cycle = lock + latency + marker_outputs(words, {4, 20}, setting, nco_freq,
+                                                         hb1_taps)[1]
+            drop = exit_cycle + offset
+
+            stream.set_delay(lock, setting)
+            for n, word in enumerate(words):
+                if lock + PERIOD * n < drop:
+                    stream.sample(lock + PERIOD * n, word, n in (4, 20))
+            if kind == "enable":
+                stream.set_enable(drop, False)
+                stream.set_enable(drop + 1, True)
+            else:
+                stream.pulse_relock(drop)
+            lock = drop + 1
+            stream.sample(lock, words[-1])
+
+    regular(stream, lock, noise(generator, 48, 24000), frames={4})
+    write_case(directory, "marker_drop", stream, nco_freq, hb1_taps, latency, slack=1)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--latency", type=int, default=25, help="channel latency L_ch in cycles")
@@ -514,7 +637,7 @@ def main():
     args.output.mkdir(parents=True, exist_ok=True)
     write_hex(args.output / "channel_table.hex", 8, standard_table())
     for case in (workload, delay_sweep, marker, relock, relock_next, gaps, full_scale, core_reset,
-                 impulse):
+                 impulse, marker_constant, marker_long, marker_step_down, marker_drop):
         case(args.output, args.hb1_taps, args.latency)
 
 

@@ -172,8 +172,7 @@ class Channel:
         self.mu = 0
         self.history = [(0, 0)] * 4
         self.history_marks = [False] * 4
-        self.marker_address = 0
-        self.marker_valid = False
+        self.marked = set()
         self.marker_queue = {}
         self.phase = 0
         self.output_index = 0
@@ -182,10 +181,9 @@ class Channel:
         address = self.period_index % DELAY_LINE_DEPTH
         self.memory[address] = sample
         if frame:
-            self.marker_address = address
-            self.marker_valid = True
-        elif address == self.marker_address:
-            self.marker_valid = False
+            self.marked.add(address)
+        else:
+            self.marked.discard(address)
 
     def update_delay(self, delay_setting):
         # The shadow is taken before the period's read, so after a lock with a
@@ -210,9 +208,8 @@ class Channel:
             word = self.memory[address]
             if word is None:
                 raise RuntimeError(f"read of unwritten address {address} in period {n}")
-            hit = self.marker_valid and address == self.marker_address
-            if hit:
-                self.marker_valid = False
+            hit = address in self.marked
+            self.marked.discard(address)
             self.history = [unpack_iq(word)] + self.history[:3]
             self.history_marks = [hit] + self.history_marks[:3]
 

@@ -150,6 +150,28 @@ steps_down = sum(1 for a, b in zip(delays[20:], delays[21:]) if b < a)
 check("delay sweep without glitch", worst <= 3 and steps_up == 3 and steps_down == 3,
       f"worst error {worst:.2f} LSB, steps up {steps_up}, down {steps_down}")
 
+# Markers 16 samples apart over every delay
+
+# The line climbs to D = 1,023 and steps back down to 0. Each sample carries
+# its own index, so the history shows which sample a marker went with.
+generator = random.Random(11)
+settings = [(1023 << 16) | generator.randrange(0x10000) for _ in range(1150)]
+settings += [generator.randrange(0x10000) for _ in range(1200)]
+marked = list(range(5, 2300, 16))
+channel = Channel(standard_table())
+pending = list(marked)
+wrong = 0
+for n, setting in enumerate(settings):
+    before = set(channel.marker_queue)
+    channel.period(pack_iq(n, -n), n in marked, setting, 0)
+    for index in set(channel.marker_queue) - before:
+        sample = pending.pop(0) if pending else None
+        carried = [h[0] for h in channel.history[1:3]]
+        wrong += sample not in carried or channel.marker_queue[index] != setting & 0xFFFF
+check("markers 16 samples apart leave in order with their samples, D up to 1,023 and down",
+      wrong == 0 and not pending and channel.delay == 0,
+      f"{len(marked) - len(pending)} of {len(marked)} raised, {wrong} wrong")
+
 # NCO octant walk
 
 table = standard_table()

@@ -75,25 +75,48 @@ module channel_control #(
     assign nco_run = locked && lock_age >= 5'(RUN_START);
     assign output_on = staying_locked && locked && lock_age >= 5'(OUTPUT_START);
 
-    // Marker delay. Frame markers must be at least 16 samples apart, because
-    // the count and out_mu carry one marker at a time.
-    logic [5:0] marker_count;
+    // Marker delay. While the delay steps down, markers 16 samples apart at
+    // the port leave the delay line 8 periods apart, less than MARKER_DELAY,
+    // so two slots carry a count and a mu each. A marker is dropped with its
+    // sample: every count clears when the lock drops, and out_frame has the
+    // same condition as the sample's output.
+    logic [1:0][5:0]  marker_count;
+    logic [1:0][15:0] marker_mu;
+    logic [1:0]       marker_due;
+    logic             marker_slot;
+
+    assign marker_slot = marker_count[0] != '0;
+
+    for (genvar s = 0; s < 2; s++) begin : g_marker
+        assign marker_due[s] = marker_count[s] == 6'd1;
+
+        always_ff @(posedge clk or negedge clear_n) begin
+            if (!clear_n) begin
+                marker_count[s] <= '0;
+                marker_mu[s] <= '0;
+            end else begin
+                if (!locked || !staying_locked)
+                    marker_count[s] <= '0;
+                else if (period_marker && marker_slot == 1'(s))
+                    marker_count[s] <= 6'(MARKER_DELAY);
+                else if (marker_count[s] != '0)
+                    marker_count[s] <= marker_count[s] - 6'd1;
+                if (period_marker && marker_slot == 1'(s))
+                    marker_mu[s] <= period_mu;
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge clear_n) begin
         if (!clear_n) begin
-            marker_count <= '0;
             out_frame <= 1'b0;
             out_mu <= '0;
         end else begin
-            if (!locked)
-                marker_count <= '0;
-            else if (period_marker)
-                marker_count <= 6'(MARKER_DELAY);
-            else if (marker_count != '0)
-                marker_count <= marker_count - 6'd1;
-            out_frame <= staying_locked && marker_count == 6'd1;
-            if (period_marker)
-                out_mu <= period_mu;
+            out_frame <= output_on && (marker_due != 2'b00);
+            if (marker_due[1])
+                out_mu <= marker_mu[1];
+            else if (marker_due[0])
+                out_mu <= marker_mu[0];
         end
     end
 

@@ -2,7 +2,7 @@
 // schedule by slot phase. The period's sample is written in phase 2 and the
 // sample D periods older is read in phase 0 of the next period, with a spare
 // read in phase 3 when D steps down. D follows the setting by at most one a
-// period, and the frame marker is kept as a write address with a valid bit.
+// period, and each frame marker is kept by its write address.
 
 module delay_line (
     input  logic        clk,
@@ -215,41 +215,83 @@ module delay_line (
 
     assign read_sample = shift_bank ? high_data : low_data;
 
-    // Frame marker
-    logic [9:0] marker_address;
-    logic       marker_valid;
-    logic       marker_match;
-    logic       marker_hit;
-    logic       spare_hit;
-    logic       spare_read;
-    logic       head_marker;
+    // Frame markers
+    // Markers at least 16 writes apart leave at most one marker still to be
+    // read in each aligned block of 16 addresses, so a block keeps a valid bit
+    // and the marker's offset. The exception is the block under the write
+    // pointer, where a new marker can meet one written 1,009 to 1,023 writes
+    // earlier that a long delay has not read yet. That one moves to the lapped
+    // entry, which frees itself within 15 writes, when its address is read or
+    // written again.
+    logic [63:0]      block_valid;
+    logic [63:0][3:0] block_offset;
+    logic             lapped_valid;
+    logic [9:0]       lapped_address;
+    logic [5:0]       block;
+    logic [3:0]       offset;
+    logic             block_match;
+    logic             lapped_match;
+    logic             marker_match;
+    logic             marker_hit;
+    logic             marker_clock;
+    logic             spare_hit;
+    logic             spare_read;
+    logic             head_marker;
 
-    assign marker_match = marker_valid && ram_address == marker_address;
+    assign block = ram_address[9:4];
+    assign offset = ram_address[3:0];
+    assign block_match = block_valid[block] && block_offset[block] == offset;
+    assign lapped_match = lapped_valid && lapped_address == ram_address;
+    assign marker_match = block_match || lapped_match;
     assign marker_hit = ram_read && marker_match;
+
+    clock_gate u_marker_gate (
+        .clk         (clk),
+        .enable      (ram_write || ram_read || !locked),
+        .test_enable (test_enable),
+        .gated_clock (marker_clock)
+    );
+
+    // Only the block of the access and the lapped entry change. A write
+    // clears the marker it overwrites, a read the one it raises.
+    always_ff @(posedge marker_clock or negedge clear_n) begin
+        if (!clear_n) begin
+            block_valid <= '0;
+            block_offset <= '0;
+            lapped_valid <= 1'b0;
+            lapped_address <= '0;
+        end else if (!locked) begin
+            block_valid <= '0;
+            lapped_valid <= 1'b0;
+        end else if (ram_write && hold_frame) begin
+            if (block_valid[block] && !block_match) begin
+                lapped_valid <= 1'b1;
+                lapped_address <= {block, block_offset[block]};
+            end else if (lapped_match) begin
+                lapped_valid <= 1'b0;
+            end
+            block_valid[block] <= 1'b1;
+            block_offset[block] <= offset;
+        end else if (ram_write || ram_read) begin
+            if (block_match)
+                block_valid[block] <= 1'b0;
+            if (lapped_match)
+                lapped_valid <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk or negedge clear_n) begin
         if (!clear_n) begin
-            marker_address <= '0;
-            marker_valid <= 1'b0;
             spare_hit <= 1'b0;
             spare_read <= 1'b0;
             head_marker <= 1'b0;
             period_marker <= 1'b0;
         end else if (!locked) begin
-            marker_valid <= 1'b0;
             spare_hit <= 1'b0;
             spare_read <= 1'b0;
             head_marker <= 1'b0;
             period_marker <= 1'b0;
         end else begin
-            if (ram_write && hold_frame) begin
-                marker_address <= ram_address;
-                marker_valid <= 1'b1;
-            end else if (ram_write && marker_match) begin
-                marker_valid <= 1'b0;
-            end else if (marker_hit) begin
-                marker_valid <= 1'b0;
-            end
             spare_hit <= phase == 2'd3 && marker_hit;
             spare_read <= phase == 2'd3 && ram_read;
 

@@ -42,19 +42,28 @@ module timing_estimator (
     end
 
     // Count limits
-    // The count flags are worked out a cycle ahead from count + 1, so each
-    // threshold is one below the limit it stands for. A new FRAME_LENGTH or
-    // REF_WINDOW therefore takes effect a cycle later than the count itself.
+    // A pulse is judged by the count it replaces, which is the count after
+    // the one seen with it, so the window compares sit one below the limits
+    // of the rule. The flags are also worked out a cycle ahead, from count,
+    // for the count of the next cycle, which takes one more off each
+    // threshold. A new FRAME_LENGTH or REF_WINDOW therefore takes effect a
+    // cycle later than the count itself.
     logic [23:0]        last_count;
     logic signed [24:0] wrap_threshold;
     logic signed [24:0] start_threshold;
-    logic [23:0]        closing_count;
+    logic signed [24:0] low_threshold;
+    logic signed [24:0] closing_count;
+    logic               open_at_zero;
+    logic               closed_at_zero;
 
     always_ff @(posedge clk) begin
         last_count <= frame_length - 24'd1;
         wrap_threshold <= $signed({1'b0, frame_length - 24'd1}) - 25'sd1;
-        start_threshold <= $signed({1'b0, frame_length - 24'(ref_window)}) - 25'sd1;
-        closing_count <= 24'(ref_window);
+        start_threshold <= $signed({1'b0, frame_length - 24'(ref_window)}) - 25'sd2;
+        low_threshold <= $signed(25'(ref_window)) - 25'sd1;
+        closing_count <= $signed(25'(ref_window)) - 25'sd1;
+        open_at_zero <= (ref_window != 8'd0) | (frame_length <= 24'(ref_window) + 24'd1);
+        closed_at_zero <= ref_window == 8'd0;
     end
 
     // Reference count and tracker
@@ -77,19 +86,21 @@ module timing_estimator (
 
     // Each flag is registered together with the count it describes, so the
     // 24-bit compares stay off the counter's own path. wrap_due stands for
-    // count >= FRAME_LENGTH - 1, in_window for count <= W or
-    // count >= FRAME_LENGTH - W, and window_closed for count == W + 1.
+    // count >= FRAME_LENGTH - 1, in_window for a pulse seen at count c whose
+    // count c + 1 (0 at the wrap) is <= W or >= FRAME_LENGTH - W, and
+    // window_closed for count == W, the first count whose pulse is late.
     always_ff @(posedge clk) begin
         if (!clear_n | restart) begin
             count <= 24'd0;
             wrap_due <= last_count == 24'd0;
-            in_window <= 1'b1;
-            window_closed <= 1'b0;
+            in_window <= open_at_zero;
+            window_closed <= closed_at_zero;
         end else begin
             count <= count + 24'd1;
             wrap_due <= $signed({1'b0, count}) >= wrap_threshold;
-            in_window <= (count < 24'(ref_window)) | ($signed({1'b0, count}) >= start_threshold);
-            window_closed <= count == closing_count;
+            in_window <= ($signed({1'b0, count}) < low_threshold)
+                       | ($signed({1'b0, count}) >= start_threshold);
+            window_closed <= $signed({1'b0, count}) == closing_count;
         end
     end
 
@@ -142,10 +153,12 @@ module timing_estimator (
     logic signed [24:0] half_length;
     logic signed [24:0] upper_bound;
     logic signed [24:0] lower_bound;
+    logic signed [24:0] half_threshold;
 
     always_ff @(posedge clk) begin
         wide_length <= {1'b0, frame_length};
         half_length <= {2'b00, frame_length[23:1]};
+        half_threshold <= {2'b00, frame_length[23:1]} - 25'sd1;
         upper_bound <= {2'b00, frame_length[23:1]} + 25'(frame_length[0]);
         lower_bound <= -{2'b00, frame_length[23:1]};
     end
@@ -184,10 +197,11 @@ module timing_estimator (
     end
 
     // A restart in the second half of the frame starts the next frame. One in
-    // the first half is a pulse that came late and only repeats counts.
+    // the first half is a pulse that came late and only repeats counts. Like
+    // the window, the half is judged on count + 1.
     logic new_frame;
 
-    assign new_frame = restart & ({1'b0, count} >= half_length);
+    assign new_frame = restart & ($signed({1'b0, count}) >= half_threshold);
 
     // Per carrier: capture, interval check and the noted marker
     logic [3:0]       marker_pending;
