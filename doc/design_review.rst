@@ -440,11 +440,20 @@ that it is not lost, with its state.
      - A disabled carrier has no markers, so its flag is set every interval
        once the reference is locked.
      - specified as is; software masks it
-   * - One ``mu`` for the marker in flight
-     - A channel holds one ``mu`` for the marker between the delay line and
-       its output, so markers of one carrier closer than 16 samples lose the
-       first one's ``mu``.
-     - specified as a rule on the input
+   * - Markers of one carrier close together in a channel
+     - With a delay of 16 periods or more a second marker is written
+       before the first is read, and while the delay steps down, markers 16
+       periods apart at the port leave the delay line 8 periods apart, within
+       the matched delay to the channel output. A delay line that keeps one
+       marked address, or a channel that holds one ``mu`` in flight, loses a
+       marker in either case.
+     - fixed in RTL: the delay line keeps every unread marked address, one
+       in each aligned block of 16 addresses with a lapped entry for a marker
+       that the write pointer laps, and the channel carries two markers in
+       flight, each with its own ``mu``. Every marker at least 16 periods
+       from the last leaves with its sample and ``mu`` at every delay and
+       delay step. The input rule stays at 16 periods, and closer markers
+       can lose an older one
    * - Per-period ``mu`` changes checked only by smoothness
      - The bench compares every output bit for bit only with ``mu`` constant;
        with ``mu`` changing every period only ``test=delay_sweep`` sees an

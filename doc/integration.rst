@@ -10,7 +10,7 @@ the east edge, and the block is configured over AXI4-Lite on the north edge.
 The ports, their protocols and the registers are defined in the
 *Turracher-MCC interface specification*. That document also gives the rules
 for the chip's side of the sample port, such as the strict tag rotation and
-frame markers of one carrier at least 16 samples apart.
+frame markers of one carrier at least 16 of its sample periods apart.
 
 These notes give what the chip must provide and what it receives. The
 current release is 1.1 (commit ee8af0b, run r17), and the section *Release
@@ -62,18 +62,18 @@ the top failed):
 
    mcc_channel, 22 clusters, 308 cells:
 
-   =======  ===========  ===========  ==========  ==========  ==========================================
-   Cluster  Centre x um  Centre y um  Span x um   Span y um   Cells
-   =======  ===========  ===========  ==========  ==========  ==========================================
-   spare_1        301.0        681.5        16.6        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_2        312.3        122.0        15.6        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_3        312.0        517.9        26.9        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_4        904.8        662.0        31.2        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_5        502.4        665.3        17.0        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_6        714.9        665.3        27.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_7       1115.7        502.7        26.9        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_8       1082.7        312.7        20.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_9        695.0        156.9        15.6        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   ========  ===========  ===========  ==========  ==========  ==========================================
+   Cluster   Centre x um  Centre y um  Span x um   Span y um   Cells
+   ========  ===========  ===========  ==========  ==========  ==========================================
+   spare_1         301.0        681.5        16.6        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_2         312.3        122.0        15.6        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_3         312.0        517.9        26.9        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_4         904.8        662.0        31.2        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_5         502.4        665.3        17.0        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_6         714.9        665.3        27.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_7        1115.7        502.7        26.9        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_8        1082.7        312.7        20.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_9         695.0        156.9        15.6        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_10       1097.5        671.5        25.9        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_11        709.1        308.6        23.0        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_12        731.3        310.8        12.2        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
@@ -87,28 +87,28 @@ the top failed):
    spare_20        312.5        307.8        20.9        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_21        123.3        511.7        17.5        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_22        493.4        125.6        21.4        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   =======  ===========  ===========  ==========  ==========  ==========================================
+   ========  ===========  ===========  ==========  ==========  ==========================================
 
    Kinds: gate sg13g2_slgcp_1 22, flop sg13g2_sdfrbpq_1 22, buf sg13g2_buf_4 44, mux2 sg13g2_mux2_2 22, inv sg13g2_inv_2 66, nor2 sg13g2_nor2_2 66, nand2 sg13g2_nand2_2 66
 
    mcc_top, 12 clusters, 168 cells:
 
-   =======  ===========  ===========  ==========  ==========  ==========================================
-   Cluster  Centre x um  Centre y um  Span x um   Span y um   Cells
-   =======  ===========  ===========  ==========  ==========  ==========================================
-   spare_1       1520.8       1122.1        21.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_2       1522.3       1320.8        18.0        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_3       1520.1       1519.3        19.9        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_4       1531.5        719.5        21.6        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_5       1521.3        919.6        16.3        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_6       1517.0        522.4        21.4        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_7       1340.9        719.5        15.1        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_8       1511.3       1701.0        19.9        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_9       1351.9        911.5        21.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   ========  ===========  ===========  ==========  ==========  ==========================================
+   Cluster   Centre x um  Centre y um  Span x um   Span y um   Cells
+   ========  ===========  ===========  ==========  ==========  ==========================================
+   spare_1        1520.8       1122.1        21.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_2        1522.3       1320.8        18.0        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_3        1520.1       1519.3        19.9        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_4        1531.5        719.5        21.6        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_5        1521.3        919.6        16.3        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_6        1517.0        522.4        21.4        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_7        1340.9        719.5        15.1        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_8        1511.3       1701.0        19.9        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_9        1351.9        911.5        21.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_10       1351.3       1123.2        22.3        26.5  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_11       1361.4       1526.9        20.6        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_12       1360.4       1321.4        21.1        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   =======  ===========  ===========  ==========  ==========  ==========================================
+   ========  ===========  ===========  ==========  ==========  ==========================================
 
    Kinds: gate sg13g2_slgcp_1 12, flop sg13g2_sdfrbpq_1 12, buf sg13g2_buf_4 24, mux2 sg13g2_mux2_2 12, inv sg13g2_inv_2 36, nor2 sg13g2_nor2_2 36, nand2 sg13g2_nand2_2 36
 

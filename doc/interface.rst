@@ -71,12 +71,17 @@ two samples in a channel's period      the second replaces the first,
 tag out of rotation                    ``ROTATION_ERROR`` is set
 four consecutive samples in a new      every channel relocks at its next sample
 rotation
-``in_frame`` on a sample               the marker leaves with that sample on the
-                                       channel's ``out_frame`` (internal); markers
-                                       of one carrier must be at least 16 samples
-                                       apart, since a channel holds one ``mu``
-                                       for the marker in flight
+``in_frame`` on a sample               the marker leaves with that sample and its
+                                       ``mu`` on the channel's ``out_frame``
+                                       (internal), at every delay and delay step;
+                                       markers of one carrier must be at least 16
+                                       periods of its channel apart, because the
+                                       delay line keeps one unread marker in each
+                                       aligned block of 16 addresses
 =====================================  ===================================================
+
+Markers closer than 16 periods are outside the rule, and an older one of them
+may then be lost.
 
 ``out_valid`` is high in every cycle after the core domain leaves reset, and
 ``out_data`` carries the composite of the four channels, scaled by
@@ -111,7 +116,11 @@ read or write of a register                           OKAY
 read of an unmapped address                           SLVERR, ``rdata`` 0
 write of an unmapped address or a read-only register  SLVERR, nothing changes
 table access to an enabled channel                    SLVERR, nothing changes, ``rdata`` 0
-table or core register access while the core is held  SLVERR, nothing changes, ``rdata`` 0
+table or core register access while the core is held  SLVERR, nothing changes, ``rdata`` 0,
+                                                      except a core-register read accepted
+                                                      at the edge that ends the hold's
+                                                      first cycle, which ends with OKAY
+                                                      and the value from before the clear
 access pending when the core reset asserts            SLVERR, ``rdata`` 0
 ====================================================  ========================================
 
@@ -135,31 +144,62 @@ Register map
 
 All registers are 32 bits. Unlisted bits read as zero and ignore writes.
 
-==========  ================  ====  ===========  =================================================
-Address     Name              Type  Reset        Fields
-==========  ================  ====  ===========  =================================================
-0x0000      ``ID``            RO    0x4D434301   block identifier
-0x0004      ``CONTROL``       RW    0x00000F00   ``ENABLE`` 3:0, ``MUTE`` 11:8, ``LOOP_ENABLE`` 19:16,
-                                                 ``OUT_SHIFT`` 25:24
-0x0008      ``STATUS``        W1C   0            sticky flags and levels, below (core)
-0x000C      ``CLIP_COUNT``    WC    0            cycles with a saturated output; any write clears
-                                                 (core)
-0x0010      ``FRAME_LENGTH``  RW    0x0012C000   23:0, cycles per radio frame (1,228,800)
-0x0014      ``REF_CONFIG``    RW    0x00000408   ``REF_WINDOW`` 7:0, ``REF_LOST_LIMIT`` 15:8
-0x0018      ``LOCK_WINDOW``   RW    0x00000100   23:0, cycles
-0x001C      ``LOOP_KP``       RW    0            15:0
-0x0020      ``LOOP_KI``       RW    0            15:0
-0x0100+32k  ``DELAY``         RW    0            integer 25:16, fraction 15:0
-0x0104+32k  ``NCO_FREQ``      RW    0            31:0
-0x0108+32k  ``TARGET``        RW    0            23:0, cycles after the reference
-0x010C+32k  ``APPLIED_DELAY`` RO    0            25:0, delay setting now sent to the channel
-                                                 (core)
-0x0110+32k  ``LOOP_ERROR``    RO    0            last accepted error ``e`` (core)
-0x1000+     ``TABLE``         RW    unknown      channel ``k`` word ``a`` at
-2048k+4a                                         ``0x1000 + 2048k + 4a``, ``a`` = 0 to 511
-==========  ================  ====  ===========  =================================================
+==========  ==================  ====  ===========  =================================================
+Address     Name                Type  Reset        Fields
+==========  ==================  ====  ===========  =================================================
+0x0000      ``ID``              RO    0x4D434301   block identifier
+0x0004      ``CONTROL``         RW    0x00000F00   ``ENABLE`` 3:0, ``MUTE`` 11:8, ``LOOP_ENABLE`` 19:16,
+                                                   ``OUT_SHIFT`` 25:24
+0x0008      ``STATUS``          W1C   0            sticky flags and levels, below (core)
+0x000C      ``CLIP_COUNT``      WC    0            cycles with a saturated output; any write clears
+                                                   (core)
+0x0010      ``FRAME_LENGTH``    RW    0x0012C000   23:0, cycles per radio frame (1,228,800)
+0x0014      ``REF_CONFIG``      RW    0x00000408   ``REF_WINDOW`` 7:0, ``REF_LOST_LIMIT`` 15:8
+0x0018      ``LOCK_WINDOW``     RW    0x00000100   23:0, cycles
+0x001C      ``LOOP_KP``         RW    0            15:0
+0x0020      ``LOOP_KI``         RW    0            15:0
+0x0100+32k  ``DELAY``           RW    0            integer 25:16, fraction 15:0
+0x0104+32k  ``NCO_FREQ``        RW    0            31:0
+0x0108+32k  ``TARGET``          RW    0            23:0, cycles after the reference
+0x010C+32k  ``APPLIED_DELAY``   RO    0            25:0, delay setting now sent to the channel
+                                                   (core)
+0x0110+32k  ``LOOP_ERROR``      RO    0            last accepted error ``e`` (core)
+0x1000+     ``TABLE``           RW    unknown      channel ``k`` word ``a`` at
+2048k+4a                                           ``0x1000 + 2048k + 4a``, ``a`` = 0 to 511
+==========  ==================  ====  ===========  =================================================
 
 ``k`` is the channel, 0 to 3. ``FRAME_LENGTH`` must exceed ``4 REF_WINDOW``.
+
+Let ``E`` be the ``clk_cfg`` edge that stores a write of a setting (every RW
+register but ``TABLE``), which is the edge at which ``bvalid`` rises.
+Counted in ``clk_core`` edges after ``E``, the core first uses a new value as
+follows:
+
+==================  ======  ==========================================================
+Setting             Edge    What happens at that edge
+==================  ======  ==========================================================
+``ENABLE``          first   a channel whose bit is cleared drops its lock, and one
+                            whose bit is set can lock on its next sample (for the
+                            combiner see *Composite back-off*)
+``LOOP_ENABLE``     first   a 0 clears ``I[k]`` and ``C[k]``, and ``delay_setting[k]``
+                            follows ``DELAY[k]`` from the seventh edge at the latest;
+                            an update that started while the bit was 0 writes nothing
+``NCO_FREQ``        second  the phase of channel ``k`` first steps by the new value
+``FRAME_LENGTH``    third   the reference count wraps by the new length; the window,
+                            frame-half, interval and error compares take it between
+                            the second and the fifth edge, so the flags and errors of
+                            the frame in progress are free
+``REF_WINDOW``      second  a ``tref_pulse`` sampled at this edge or later is judged,
+                            and the window closes, by the new width
+``REF_LOST_LIMIT``  first   the miss count is compared with the new limit
+``LOCK_WINDOW``     second  an error that reaches the window compare at this edge or
+                            later is judged by the new width
+``LOOP_KI``,        first   an update reads ``LOOP_KI`` when it starts and ``LOOP_KP``
+``LOOP_KP``                 when its integral step ends (see *Where requests meet*)
+==================  ======  ==========================================================
+
+``DELAY`` and ``TARGET`` are given in the design specification, sections
+*Loop filter* and *Marker time and error*.
 
 Composite back-off
 ------------------
@@ -183,12 +223,11 @@ in which I or Q saturates after the shift, which is when the shifted value
 lies outside ``[-32768, 32767]``. A value on the limit is not a clip.
 
 ``MUTE``, ``OUT_SHIFT`` and the combiner's use of ``ENABLE`` take effect
-together. Let ``E`` be the ``clk_cfg`` edge that stores a ``CONTROL`` write,
-which is the edge at which ``bvalid`` rises. The composite sample that
-``out_data`` holds after the third ``clk_core`` edge after ``E`` is the first
-formed with the new mask and shift, and every earlier one is formed with the
-old. A write that unmutes a carrier and raises ``OUT_SHIFT`` therefore never
-lets a sample out with the new carrier and the old shift. A core reset alone
+together. With ``E`` the edge that stores the ``CONTROL`` write, the
+composite sample that ``out_data`` holds after the third ``clk_core`` edge
+after ``E`` is the first formed with the new mask and shift, and every
+earlier one is formed with the old. A write that unmutes a carrier and
+raises ``OUT_SHIFT`` therefore never lets a sample out with the new carrier and the old shift. A core reset alone
 leaves ``OUT_SHIFT`` as programmed, and the first composite sample after it
 uses it. A cfg reset returns it to 0. A ``CONTROL`` write does not depend on
 the core, so one accepted while the core is held, or as the core reset
@@ -198,28 +237,30 @@ Software can tell this release from release 1.0, whose ``ID`` is the same,
 by writing ``OUT_SHIFT`` and reading it back: release 1.0 reads bits 25:24 as
 zero. Bits of ``CONTROL`` that are not listed are still ignored.
 
-``STATUS`` bits. Sticky bits are set by the core and cleared by writing 1;
-a flag raised in the same cycle as its clear stays set. The sticky flags and
-``CLIP_COUNT`` are cleared by either reset, ``LOOP_ERROR`` by the core reset.
-A write of ``STATUS`` or ``CLIP_COUNT`` is answered once the clear has reached
-the core (about two ``clk_cfg`` cycles), and a write of ``CLIP_COUNT`` clears
-it whatever ``wstrb`` is.
+``STATUS`` bits. Sticky bits are set by the core and cleared by writing 1.
+The sticky flags and ``CLIP_COUNT`` are cleared by either reset,
+``LOOP_ERROR`` by the core reset. A read of a core register (``STATUS``,
+``CLIP_COUNT``, ``APPLIED_DELAY``, ``LOOP_ERROR``) returns the value that it
+holds in the ``clk_core`` cycle ending at the edge that accepts the read. A
+write of ``STATUS`` or ``CLIP_COUNT`` clears at the second ``clk_core`` edge
+after the edge that accepts it, which is also the ``clk_cfg`` edge at which
+``bvalid`` rises. A write of ``CLIP_COUNT`` clears it whatever ``wstrb`` is.
 
-====  =====================  ======  ===================================================
-Bits  Name                   Kind    Set when
-====  =====================  ======  ===================================================
-3:0   ``SAMPLE_MISSING``     sticky  a channel's period had no sample
-7:4   ``SAMPLE_DOUBLE``      sticky  a channel's period had two samples
-11:8  ``MARKER_MISSING``     sticky  a carrier's marker interval ended with no marker
-15:12 ``MARKER_REPEATED``    sticky  a second marker in one interval
-19:16 ``MARKER_OUTSIDE``     sticky  a marker outside ``LOCK_WINDOW``
-20    ``ROTATION_ERROR``     sticky  a sample's tag was out of rotation
-21    ``REF_SPURIOUS``       sticky  a pulse outside the window while LOCKED
-22    ``REF_MISSED``         sticky  no pulse in the window while LOCKED
-23    ``REF_LOST``           sticky  ``REF_LOST_LIMIT`` windows in a row were missed
-27:24 ``LOCKED``             level   each channel is locked
-29:28 ``REF_STATE``          level   0 HUNT, 1 CONFIRM, 2 LOCKED
-====  =====================  ======  ===================================================
+=====  =====================  ======  ===================================================
+Bits   Name                   Kind    Set when
+=====  =====================  ======  ===================================================
+3:0    ``SAMPLE_MISSING``     sticky  a channel's period had no sample
+7:4    ``SAMPLE_DOUBLE``      sticky  a channel's period had two samples
+11:8   ``MARKER_MISSING``     sticky  a carrier's marker interval ended with no marker
+15:12  ``MARKER_REPEATED``    sticky  a second marker in one interval
+19:16  ``MARKER_OUTSIDE``     sticky  a marker outside ``LOCK_WINDOW``
+20     ``ROTATION_ERROR``     sticky  a sample's tag was out of rotation
+21     ``REF_SPURIOUS``       sticky  a pulse outside the window while LOCKED
+22     ``REF_MISSED``         sticky  no pulse in the window while LOCKED
+23     ``REF_LOST``           sticky  ``REF_LOST_LIMIT`` windows in a row were missed
+27:24  ``LOCKED``             level   each channel is locked
+29:28  ``REF_STATE``          level   0 HUNT, 1 CONFIRM, 2 LOCKED
+=====  =====================  ======  ===================================================
 
 Where requests meet
 ===================
@@ -234,7 +275,20 @@ carrier ``k``                                   within seven cycles of the later
 table access and a ``CONTROL`` write            ordered as accepted; the table access is checked
                                                 against the enable in force when it is accepted
 several carriers' loop updates in one frame     all applied, carriers in index order
-STATUS clear and a flag raised in one cycle     the flag stays set
+``LOOP_KI`` or ``LOOP_KP`` written while an     the update takes the ``LOOP_KI`` of the cycle
+update runs                                     that its first edge ends and the ``LOOP_KP``
+                                                of 17 cycles later, as its integral step ends
+                                                (the design specification, *Loop filter*,
+                                                gives when an update starts)
+a marker against ``TARGET``, ``LOCK_WINDOW``    a marker captured in cycle ``m`` is measured
+and a STATUS clear                              against the ``TARGET`` of cycle ``m + 1`` and
+                                                the ``LOCK_WINDOW`` of cycle ``m + 4``, and
+                                                raises ``MARKER_OUTSIDE`` at the edge that
+                                                ends cycle ``m + 6``, each one cycle later
+                                                for every lower carrier's marker waiting
+                                                ahead of it; ``MARKER_REPEATED`` is raised at
+                                                the edge that ends cycle ``m + 1``
+STATUS clear and a flag raised at one edge      the flag stays set
 CLIP_COUNT clear and a clip in one cycle        the count becomes 0
 sample out of rotation                          see *Sample port*
 core reset during a table access                SLVERR, the table is not written after the reset
@@ -274,7 +328,7 @@ Port                      Dir  Width  Function
 ``table_read_data``       out  32     with ``table_done``, held until the next access
 ``out_i``, ``out_q``      out  18     mixed sample ``o[j]``
 ``out_frame``             out  1      frame marker with ``o[j]``
-``out_mu``                out  16     ``mu`` of the marked sample, with ``out_frame``
+``out_mu``                out  16     ``mu`` of the marker's period, with ``out_frame``
 ``locked``                out  1      level
 ``sample_missing``        out  1      one-cycle pulse
 ``sample_double``         out  1      one-cycle pulse
@@ -289,7 +343,9 @@ is on ``table_read_data`` from cycle ``c + 4`` until the next access is done. A
 write sets the bytes whose ``table_byte_enable`` bit is 1 and keeps the others.
 A request while ``enable`` is high is answered in cycle ``c + 4`` with
 ``table_done`` and ``table_error`` both high, and the table and
-``table_read_data`` are unchanged.
+``table_read_data`` are unchanged. The channel takes one request at a time,
+so a request must come after the previous one's ``table_done``. The top
+never overlaps them.
 
 Inside the channel, ``rst_n`` is retimed into a hold and a clear. Hold is
 asserted in every cycle in which ``rst_n`` is low and in the first two cycles

@@ -121,7 +121,10 @@ belongs to the current period, and one that arrives in phase 2 or 3 belongs to
 the next. A period in which no sample arrives writes zero and raises
 ``sample_missing`` for one cycle. A second sample in one period replaces the
 first (data and frame bit) and raises ``sample_double``. The top keeps both
-as sticky status flags.
+as sticky status flags. A relock or a disable in the cycle of the write
+(phase 2) still lets the period end, so a period with no sample then raises
+``sample_missing``. A hold asserted in that cycle cuts the write and raises
+nothing.
 
 Shadow delay and steps
 ----------------------
@@ -148,20 +151,38 @@ Farrow output of that period through all three Horner steps.
 Frame marker
 ------------
 
-The 32-bit word has no room for the frame bit. The delay line keeps the
-write address of the last sample written with ``in_frame`` set, with a valid
-bit. The valid bit is set by such a write, and cleared when a read hits that
-address (the marker is then raised, in the same period when ``D = 0``) or when
-the address is written again without the frame bit. Because the marker is
-raised whenever the valid address is among those read in a period, a delay
-step can neither repeat nor skip it. A marker bit then travels
-with the read sample through the Farrow history. The Farrow output ``w[n]``
-carries the marker when the marked sample is ``h1``, the sample that ``w[n]``
-equals at ``mu = 0``, and the bit is then cleared, so a history held by a step
-up never repeats it. A step down that reads twice can move the marked sample
-from ``h0`` straight to ``h2``; the marker then goes with that period's
-output, which interpolates next to the sample. The marker and ``mu`` of that period follow ``w[n]``
-through a matched delay to the channel output.
+The 32-bit word has no room for the frame bit, so the delay line keeps the
+write address of every marked sample (written with ``in_frame`` set) that
+has not been read yet. A marked address is cleared when a read hits it (the
+marker is then raised, in the same period when ``D = 0``) or when it is
+written again. Markers of one carrier are at least 16 periods apart (the
+interface specification, *Sample port*), so an aligned block of 16 addresses
+holds at most one unread marker, and the delay line keeps a valid bit and an
+offset for each block. The exception is the block under the write pointer,
+where a new marker can meet one written 1,009 to 1,023 periods earlier that
+a long delay has not read yet. The older one then moves to a lapped entry,
+which frees itself within 15 writes, when its address is read or written
+again. Because a marker is raised whenever a kept address is among those
+read in a period, a delay step can neither repeat nor skip it, and every
+marker within the rule leaves with its own sample at every delay from 0 to
+1,023, while the delay steps up or down, and at every ``FRAME_LENGTH``.
+
+A marker bit then travels with the read sample through the Farrow history.
+The Farrow output ``w[n]`` carries the marker when the marked sample is
+``h1``, the sample that ``w[n]`` equals at ``mu = 0``, and the bit is then
+cleared, so a history held by a step up never repeats it. A step down that
+reads twice can move the marked sample from ``h0`` straight to ``h2``; the
+marker then goes with that period's output, which interpolates next to the
+sample. The marker and ``mu`` of
+that period follow ``w[n]`` through a matched delay to the channel output.
+
+While the delay steps down, markers 16 periods apart at the port leave the
+delay line 8 periods apart, which is less than the matched delay, so the
+channel carries up to two markers in flight, each with its own ``mu``. A
+marker follows exactly the lock and output conditions of its sample (see
+*Lock and slot phase*). Markers closer than 16 periods are outside the rule.
+A new marker then always finds room, in the delay line and in the matched
+delay, but an older one may be lost to make it.
 
 Farrow interpolator
 ===================
@@ -248,16 +269,21 @@ NCO and mixer
 The phase accumulator adds ``nco_freq`` every cycle, so the IF offset is
 ``nco_freq / 2^32 * 122.88 MHz``. The channel registers ``nco_freq`` at its
 port, because the one-cycle accumulation and fold leave no room for the wire
-from the spine, so a new frequency takes effect a cycle later. The accumulator is zero while the channel is
-not locked. The complex output sample ``v[j]`` is mixed with the phase
+from the spine, so a new frequency takes effect a cycle later. The
+accumulator is zero while the channel is not locked. The complex output
+sample ``v[j]`` is mixed with the phase ``phi[j]``, where
 
 .. code-block:: text
 
-   phi[j] = (j * nco_freq) mod 2^32
+   phi[0]   = 0
+   phi[j+1] = (phi[j] + f[j]) mod 2^32
 
-so every carrier's phase is defined from its own lock. The phase is folded
-into one octant: the octant is ``o = phi[31:29]``, the address is
-``phi[28:20]``, inverted when ``o`` is odd. The accumulation and the fold into
+and ``f[j]`` is the ``nco_freq`` on the channel's port in cycle
+``t_lock + 19 + j`` (``t_lock`` as in *Channel output and latency*). With a
+constant frequency ``phi[j] = (j * nco_freq) mod 2^32``, so every carrier's
+phase is defined from its own lock. The phase is folded into one octant:
+the octant is ``o = phi[31:29]``, the address is ``phi[28:20]``, inverted
+when ``o`` is odd. The accumulation and the fold into
 the table address complete in one cycle, because the address goes straight
 to the macro, which registers it.
 
@@ -333,10 +359,13 @@ Lock and slot phase
 
 A channel is locked when it is enabled, out of reset and has seen a sample.
 It loses its lock when it is disabled, when the core reset asserts, and on a
-``relock`` pulse from the ingress. An unlocked channel clears its pointers,
-its integer delay, its history and its NCO phase, writes nothing and outputs
-zero. The first sample that reaches an enabled, unlocked channel locks it:
-that cycle is phase 0 and that sample is ``x[0]``. A sample that arrives in
+``relock`` pulse from the ingress. ``locked`` is low, and ``out_i``, ``out_q``
+and ``out_frame`` are zero, from the cycle after the ``relock`` pulse, or
+after the first cycle with ``enable`` low or ``hold`` asserted. A marker in
+flight at that time is dropped with its sample. An unlocked channel clears
+its pointers, its integer delay, its history and its NCO phase, writes
+nothing and outputs zero. The first sample that reaches an enabled, unlocked
+channel locks it: that cycle is phase 0 and that sample is ``x[0]``. A sample that arrives in
 the same cycle as ``relock`` is dropped and the next one locks the channel. All four channels
 therefore keep the same latency after a core reset, a disable or a change of
 the port's tag rotation.
@@ -382,9 +411,16 @@ Time reference
 
 ``tref_pulse`` is registered at the port. The estimator keeps a reference
 count that advances every cycle and wraps from ``FRAME_LENGTH - 1`` to 0, so
-it flywheels through a missing pulse. A pulse whose count is at most
-``REF_WINDOW`` after or before the expected wrap (count ``<= W`` or
-``>= FRAME_LENGTH - W``) is in the window. The tracker has three states:
+it flywheels through a missing pulse. A pulse on the port in cycle ``p``
+that is taken sets the count to 0 in cycle ``p + 2``. The count of a pulse
+is the count that cycle ``p + 2`` would hold without it, which is the count
+that the pulse sets to 0. An on-time pulse, exactly ``FRAME_LENGTH`` cycles
+after the last taken one, has count 0 and lies at the expected wrap, so it
+leaves the count unchanged. With ``W = REF_WINDOW`` and
+``N = FRAME_LENGTH``, a pulse is in the window when its count is ``<= W`` or
+``>= N - W``, for every ``W`` from 0 to 255. The window closes when a pulse
+would have count ``W + 1``. The frame halves (*Marker time and error*) are
+judged by the same count. The tracker has three states:
 
 =========  =============================================================
 State      Behaviour
@@ -392,28 +428,33 @@ State      Behaviour
 HUNT       after a core reset, and after the reference is lost; the next
            pulse sets the count to 0 and moves to CONFIRM
 CONFIRM    a pulse in the window sets the count to 0 and moves to LOCKED;
-           a pulse outside it starts CONFIRM again from that pulse; no
-           pulse by count ``W + 1`` after the wrap returns to HUNT
+           a pulse outside it starts CONFIRM again from that pulse; a
+           window that closes with no pulse returns to HUNT
 LOCKED     a pulse in the window sets the count to 0 and clears the miss
            count; a pulse outside it is ignored and raises
-           ``REF_SPURIOUS``; no pulse by count ``W + 1`` after the wrap
-           raises ``REF_MISSED`` and adds one to the miss count; the miss
+           ``REF_SPURIOUS``; a window that closes with no pulse raises
+           ``REF_MISSED`` and adds one to the miss count; the miss
            count reaching ``REF_LOST_LIMIT`` raises ``REF_LOST`` and
            returns to HUNT
 =========  =============================================================
 
-A pulse sets the count to 0 in the cycle after the registered pulse, so a
-pulse exactly ``FRAME_LENGTH`` cycles after the previous one leaves the count
-unchanged. The loops only update in LOCKED.
+The loops only update in LOCKED. A ``REF_LOST_LIMIT`` of 0 acts as 1. The
+miss that loses the reference is found in the cycle in which a pulse would
+have count ``W + 1``, so a pulse in that cycle is a LOCKED pulse outside the
+window. It raises ``REF_SPURIOUS`` and is not taken, and HUNT takes the next
+pulse. When ``FRAME_LENGTH`` is written below the running count, a count at
+or above the new length wraps to 0 at once, at the edge from which the new
+length governs the wrap (the interface specification, *Register map*). The estimator's clear ends one edge before
+the core hold, so a pulse in the last two cycles of a core hold is taken.
 
 Marker time and error
 ---------------------
 
 Each carrier's ``out_frame`` is captured by the estimator one cycle after it
 leaves the channel, together with ``out_mu`` and the reference count ``c`` of
-that cycle. With the carrier's ``TARGET`` ``T`` in cycles and
-``N = FRAME_LENGTH``, the count difference is wrapped to half a frame and the
-error is kept in units of ``2^-16`` samples:
+that cycle, the capture cycle. With the carrier's ``TARGET`` ``T`` in cycles
+and ``N = FRAME_LENGTH``, the count difference is wrapped to half a frame and
+the error is kept in units of ``2^-16`` samples:
 
 .. code-block:: text
 
@@ -428,19 +469,29 @@ nothing.
 Missing and repeated markers are counted over an interval of one frame
 centred on the carrier's target. The interval of a frame ends once, when the
 count from that frame's start reaches ``E = T + floor(N/2)``. When ``E`` is
-``N`` or more, the end lies in the next frame, at count ``E - N``. A pulse
-taken in the first half of a frame only repeats counts, so an interval that
-has ended does not end again. A pulse taken in the second half starts the
-next frame, and an interval that was still due in the old frame ends with it.
-A second marker in one interval raises
-``MARKER_REPEATED`` and updates nothing. An interval that ends with no marker
-raises ``MARKER_MISSING``, but only if the whole interval passed in LOCKED,
-and also for a carrier that is disabled. ``MARKER_REPEATED`` and
+``N`` or more, the end lies in the next frame, at count ``E - N``. A taken
+pulse lies in a frame's second half when its count (see *Time reference*) is
+at least ``floor(N/2)``, and in the first half otherwise. A pulse taken in
+the first half only repeats counts, so an interval that has ended does not
+end again. A pulse taken in the second half starts the next frame, and an
+interval that was still due in the old frame ends with it. After a core
+reset an end at ``E < N`` is due in every frame, the first included, while
+an end at ``E - N`` is owed only from the first frame start (a wrap, or a
+pulse taken in a frame's second half). A marker captured at the count that
+ends its interval belongs to the next interval. A second marker in one
+interval raises ``MARKER_REPEATED`` only, even outside ``LOCK_WINDOW``, and
+updates nothing. An interval that ends with no marker raises
+``MARKER_MISSING``, but only if the whole interval passed in LOCKED, and also
+for a carrier that is disabled. ``MARKER_REPEATED`` and
 ``MARKER_OUTSIDE`` are raised, and errors accepted, only in LOCKED, but every
 marker counts as seen for its interval. A healthy carrier whose target is
 near the wrap of the reference count thus never sees a false flag. The
 end of the open interval follows ``TARGET`` within five cycles of a write,
-and an end that the write puts behind the count is taken at once.
+and an end that the write puts behind the count is taken at once. This holds
+also for a write that moves ``E`` across ``N``, because the open interval
+keeps its frame. It ends when the count from that frame's start reaches the
+new ``E``, which lies in the next frame when ``E`` is now ``N`` or more, and
+its flags are judged over the interval so lengthened or shortened.
 
 Loop filter
 -----------
@@ -459,16 +510,26 @@ applied. With ``KP`` and ``KI`` as unsigned 16-bit fractions of one:
 
 The delay setting sent to channel ``k`` is recomputed from the register
 ``DELAY[k]`` and the correction every four cycles, through a pick, a subtract
-and a clamp stage, so it follows a ``DELAY`` write within six cycles and a
-loop update within seven:
+and a clamp stage:
 
 .. code-block:: text
 
    delay_setting[k] = clamp(DELAY[k] - C[k], 0, 2^26 - 1)
 
+The setting takes a new ``DELAY[k]`` at one of the third to sixth
+``clk_core`` edges after ``E`` (the edge that stores the write, see the
+interface specification, *Register map*), by the carrier's turn, so from the
+sixth edge at the latest. It takes a new ``C[k]`` in the same way, counted
+from the edge that writes it. A marker captured in cycle ``m``, with no
+other carrier waiting, starts its update at the edge that ends cycle
+``m + 6``. The update writes ``I[k]`` at the edge that ends cycle ``m + 24``
+and ``C[k]`` at the one that ends ``m + 41``, and the new setting follows at
+one of the edges that end cycles ``m + 44`` to ``m + 47``.
+
 A marker that is late (positive ``e``) therefore shortens the delay. While
 ``LOOP_ENABLE[k]`` is 0, ``I[k]`` and ``C[k]`` are zero and the channel follows
-``DELAY[k]``. A register write to ``DELAY[k]`` and a loop update of the same
+``DELAY[k]``. A disable of the carrier (``ENABLE[k]`` 0) keeps ``I[k]`` and
+``C[k]``. A register write to ``DELAY[k]`` and a loop update of the same
 carrier never conflict, since one sets the base and the other the
 correction. With ``KP = 0`` and ``KI = 32768`` the error halves every frame
 and the loop settles within one LSB (``2^-16`` samples), because the fraction
@@ -521,10 +582,10 @@ signals:
 ==============  ===========================  ===================================
 Signal          Asserted                     Effect
 ==============  ===========================  ===================================
-``hold``        from the first edge after    SRAM enables off, no sample
-                the synchronizer, until two  accepted, no cross-domain command
-                edges after its release      acted on, ``out_valid`` low, AXI
-                                             ready low (cfg)
+``hold``        with the synchronized        SRAM enables off, no sample
+                reset, two edges after the   accepted, no cross-domain command
+                pin falls, until two edges   acted on, ``out_valid`` low, AXI
+                after its release            ready low (cfg)
 ``clear``       one edge after ``hold``      registers cleared
                 asserts, released one edge
                 before ``hold``
@@ -539,9 +600,13 @@ shifted through them never resets a domain.
 A core reset alone clears the datapath, the pointers, the NCO phases, the
 estimator and the loops, and unlocks every channel. The register file keeps
 its settings, so the channels relock at their next samples. No sample is
-stored and ``out_valid`` is low while the core is held. An AXI access to a
+stored and ``out_valid`` is low while the core is held. ``delay_setting[k]``
+is 0 for the first ``k + 2`` cycles after the hold ends, until the loop
+filter first recomputes it, so channel 3 takes 0 as the setting of its first
+period if it locks on the first sample that can reach it. An AXI access to a
 table or to a core status register while the core is held, or pending when
-it asserts, ends with SLVERR.
+it asserts, ends with SLVERR, except for one read at the start of the hold
+(the interface specification, *AXI4-Lite slave*).
 
 A cfg reset alone returns every register to its reset value, so every channel
 is disabled and muted, and the AXI ready outputs stay low until it ends. The

@@ -20,9 +20,9 @@ if {[dict size $clusters] == 0} {
 }
 
 set out [open $::env(OUTPUT) w]
-set rule "=======  ===========  ===========  ==========  ==========  =========================================="
+set rule "========  ===========  ===========  ==========  ==========  =========================================="
 puts $out $rule
-puts $out "Cluster  Centre x um  Centre y um  Span x um   Span y um   Cells"
+puts $out "Cluster   Centre x um  Centre y um  Span x um   Span y um   Cells"
 puts $out $rule
 foreach cluster [lsort -integer [dict keys $clusters]] {
   set xs {}
@@ -42,7 +42,7 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
   foreach y $ys { set sum_y [expr {$sum_y + $y}] }
   set cells {}
   dict for {kind number} $count { lappend cells "$number $kind" }
-  puts $out [format "%-7s  %11.1f  %11.1f  %10.1f  %10.1f  %s" spare_$cluster \
+  puts $out [format "%-8s  %11.1f  %11.1f  %10.1f  %10.1f  %s" spare_$cluster \
     [expr {$sum_x / [llength $xs]}] [expr {$sum_y / [llength $ys]}] \
     [expr {[lindex $xs end] - [lindex $xs 0]}] [expr {[lindex $ys end] - [lindex $ys 0]}] [join $cells ", "]]
 }
