@@ -67,11 +67,11 @@
       "+test=latency",
       "+test=core_reset +then=backoff_core_reset",
       "+test=cfg_reset +then=backoff_cfg_reset",
-      "+test=marker +then=boundary_target",
+      "+test=marker +then=boundary_target,marker_spacing",
       "+test=loop +then=loop_pause",
-      "+test=reference +then=boundary_pulse",
+      "+test=reference +then=boundary_pulse,ref_window_zero,ref_window_edges",
       "+test=delay_sweep +then=mu_ramp",
-      "+test=rotation +then=backoff_steps",
+      "+test=rotation +then=backoff_steps,relock_marker",
       "+test=clip +then=backoff_clip",
       "+test=axi +then=backoff_register",
       "+test=full_scale +then=backoff_ties"
