@@ -75,7 +75,7 @@ signoff:
 	$(SIGNOFF) run signoff/mcc_top.toml $(TOP_SIGNOFF_VARS) -j 8 --release \
 	  --out $(SIGNOFF_OUT)/mcc_top_release || status=1; \
 	$(MAKE) check-antenna ANTENNA_GDS=$(TOP_FINAL)/6_final.gds || status=1; \
-	$(MAKE) check-scan check-xprop check-static CHANNEL_VARIANT=$(SIGNED) TOP_VARIANT=$(SIGNED) RUN=$(VARIANT) \
+	$(MAKE) -k check-scan check-xprop check-static CHANNEL_VARIANT=$(SIGNED) TOP_VARIANT=$(SIGNED) RUN=$(VARIANT) \
 	  SIGNOFF_CHANNEL_OUT=$(abspath $(SIGNOFF_OUT))/mcc_channel SIGNOFF_TOP_OUT=$(abspath $(SIGNOFF_OUT))/mcc_top || status=1; \
 	$(MAKE) handoff check-handoff VARIANT=$(VARIANT) SIGNOFF_OUT=$(SIGNOFF_OUT) SKEW_SCHEDULE_REQUIRED=1 || status=1; \
 	$(MAKE) spare-list VARIANT=$(VARIANT) || status=1; \

@@ -62,4 +62,6 @@ r24   mcc_top      1.2     sign-off    +0.098    0.0        +0.030  0         0 
 r26   mcc_channel  1.2     sign-off    +0.041    0.0        +0.038  0         0      453,524 um2, 25.778 mW, PASS
 r26   mcc_top      1.2     sign-off    +0.192    0.0        +0.029  0         0      355,798 um2, 122.51 mW, FAIL
 r27   mcc_channel  1.2     ECO         +0.060    0.0        +0.038  n/a       n/a    antenna ECO ahead; run not ended
+r28   mcc_channel  marker  sign-off    +0.046    0.0        +0.036  0         0      493,670 um2, 55.6%, FAIL (goal)
+r28   mcc_top      marker  sign-off    +0.085    0.0        +0.053  0         0      357,490 um2, 131.44 mW, FAIL (levels)
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================

@@ -13,6 +13,49 @@ hardened partition, `mcc_channel`, with 12 SRAM macros in all.
 
 ![The whole block from the top's GDS with the four channels merged, run r17 (SRAMs in blue)](runs/r17_block_gds.png)
 
+## Mainline: marker path and reference window repaired (run r28, not signed off)
+
+The mainline (commit 124c068 and later) repairs four faults of the RTL. The
+time reference now judges a pulse by the count it replaces, so the window
+reaches `REF_WINDOW` cycles either side of the expected wrap and a reference
+locks with a window of 0. The delay line keeps every unread marked address
+(a valid bit and an offset for each aligned block of 16 addresses, and a
+lapped entry), the channel carries two markers in flight with a `mu` each,
+and a marker follows its sample's lock and output conditions. Every marker
+at least 16 periods from the last now leaves with its sample at every delay
+and delay step. Each fault has a bench test that fails on the earlier RTL
+(top runs `ref_window_zero`, `ref_window_edges`, `marker_spacing`,
+`relock_marker`; channel runs `marker_constant`, `marker_long`,
+`marker_step_down`, `marker_drop`).
+
+Run r28, `make signoff VARIANT=r28 SIGNOFF_OUT=build/signoff/r28` on a clean
+clone of commit 124c068, laid out both levels again in about one hour (record
+`runs/r28_marker_repair.rst`). The design is **not signed off**: the marker
+store costs about 37,000 um2 of cells a channel on the fixed outline, and
+`signoff/pending` lists each miss. The later commits change the bench, the
+documents and the order of the own checks, none of the layout.
+
+| Item | r26 | r28 | Target |
+|---|---|---|---|
+| Channel sign-off, whole / `--release` | PASS / PASS | FAIL / FAIL on `goals` only (cell area 493,670 um2 against release 1.1's 463,601) | PASS |
+| Top sign-off, whole / `--release` | FAIL / FAIL | FAIL / FAIL on `levels` only (the channel's verdict) | PASS |
+| Channel setup / hold | +0.041 / +0.038 ns | +0.046 / +0.036 ns | no violation (+0.050 / +0.020 ns kept) |
+| Top setup / hold | +0.192 / +0.029 ns | +0.085 / +0.053 ns | no violation (+0.050 / +0.020 ns kept) |
+| Flat setup / hold (fast) | +0.046 / +0.006 ns | +0.051 / +0.018 ns | no violation (+0.050 / +0.020 ns kept) |
+| Channel utilization, routed | 51.1% | 55.6% | 52% (band 50 to 54%) |
+| Channel skew, slow / fast | passed | 0.624 / 0.253 ns | 0.6 ns |
+| Estimator capture offsets, slow | +0.102 ns | +0.264 ns | within 0.150 ns of plan |
+| Block power, typical corner | 122.51 mW | 131.44 mW (channel 28.049 mW) | at most 173.0 mW |
+| Stricter antenna deck, scan flush, four-state run | passed | passed | pass |
+
+With the channel's goal listed in `signoff/pending`, both levels read SIGNOFF
+OPEN on r28's databases. r28's own checks stopped at the utilization miss;
+the clock and flat checks were run afterwards on its databases, and `make
+signoff` now runs every own check (`make -k`). No hand-off set of r28 was
+made. The back-off ECO's scripts and patch (`eco/out_shift.patch`, `make
+eco-source` to `make eco-top`) are outside the build and CI and run at
+commit ee8af0b, release 1.1.
+
 ## Release 1.2 (in progress, not signed off)
 
 The mainline is release 1.2's: release 1.1's composite back-off
@@ -273,7 +316,7 @@ CI (`.ci/run`) installs what these use and calls it.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/files.f` lists them |
-| `tb/` | the self-checking top-level testbench (twelve runs, three of them chaining a second test), the bench of `mcc_channel` at its own ports (twelve runs), and the scan shift and four-state netlist benches |
+| `tb/` | the self-checking top-level testbench (twelve runs, ten of them chaining further tests), the bench of `mcc_channel` at its own ports (twelve runs, four chaining a second test), and the scan shift and four-state netlist benches |
 | `checks/` | the project's own checks of the netlists and the routed design |
 | `model/` | bit-accurate reference model and the generator of `tests/cases/` |
 | `tests/cases/` | generated vectors of the bench |
