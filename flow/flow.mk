@@ -33,8 +33,11 @@ channel-final:
 # first, then slew, capacitance and timing repaired against sign-off's
 # parasitics, incremental routing, fill, then the flow's own final report and
 # GDS. The netlist from synthesis goes with it for sign-off. Arguments: level,
-# ORFS command, variant, sign-off options.
-ECO_SETUP_MARGIN ?= 0.05
+# ORFS command, variant, sign-off options. The setup margin stands above the
+# release's +0.050 ns target, because the incremental route after the repair
+# takes some back: in r28 the channel was repaired to +0.05 ns and signed off
+# at +0.046 ns.
+ECO_SETUP_MARGIN ?= 0.07
 ECO_HOLD_MARGIN ?= 0.03
 # Shift hold of the top keeps more: the flat session times the AXI inputs
 # from the mean scan_clk arrival over every register of the block, the

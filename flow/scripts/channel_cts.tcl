@@ -6,6 +6,12 @@ set ::clock_tree_built 1
 clock_refresh
 clock_slew_repair $::env(CLOCK_SLEW_LIMIT) tree
 
+# Gated branches to the free registers, before the offsets are set against
+# the registers' mean
+balance_gated_branches clk_core 0.10 sg13g2_buf_2 gated_clock_delay
+detailed_placement
+clock_refresh
+
 # SRAM clocks early, for read data into the macros' capture registers
 set sram_clocks [get_pins -of_objects [get_cells -hierarchical *u_macro] -filter "name == A_CLK"]
 schedule_early $sram_clocks clk_core -0.80

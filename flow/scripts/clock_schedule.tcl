@@ -141,22 +141,100 @@ proc schedule_early {pins clock offset} {
 }
 
 # Late pins: a buffer ahead of them on each of their leaf nets, a stage at a
-# time, until their mean reaches the target
+# time, until each leaf net's pins reach the target. Judged by the pins' mean
+# alone, groups that started apart stayed apart: in r28 the top's estimator
+# captures met the mean of +0.40 ns, and carrier 0's capture_mu[14] and [15]
+# read +0.664 ns at sign-off.
 proc schedule_late {pins clock offset cell prefix} {
   set target [expr {[clock_mean $clock slow] + $offset}]
   set count 0
-  for {set round 0} {$round < 12} {incr round} {
-    set now [clock_pins_mean $pins $clock slow]
-    puts [format "schedule_late %s round %d: %.3f ns against %.3f" $prefix $round $now $target]
-    if {$now >= $target - 0.05} break
+  for {set round 0} {$round < 20} {incr round} {
     set by_net {}
     foreach pin $pins {
       dict lappend by_net [get_nets -of_objects $pin] $pin
     }
+    set added 0
+    set low 1e9
+    set high -1e9
     dict for {net loads} $by_net {
+      set now [clock_pins_mean $loads $clock slow]
+      set low [expr {min($low, $now)}]
+      set high [expr {max($high, $now)}]
+      if {$now >= $target - 0.05} continue
+      clock_buffer_loads $loads $cell ${prefix}_[incr count]
+      incr added
+    }
+    puts [format "schedule_late %s round %d: leaf nets %.3f to %.3f ns against %.3f, %d stages added" \
+      $prefix $round $low $high $target $added]
+    if {!$added} break
+    clock_refresh
+  }
+}
+
+# The root of a register's clock branch: the first driver up the branch that
+# is not a buffer (a clock gate's output), or the clock's own net where the
+# branch reaches a port
+proc clock_branch_root {pin} {
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [clock_net_pins $net output]
+    if {[llength $driver] != 1} { return [get_full_name $net] }
+    if {![string match sg13g2_buf_* [get_name [[$driver instance] cell]]]} { return [get_full_name $driver] }
+    set net [get_nets -of_objects [get_pins -of_objects [$driver instance] -filter "direction == input"]]
+  }
+}
+
+# A branch's registers brought to a target mean arrival by stages at the
+# branch root's output, ahead of all of its loads
+proc schedule_branch {driver pins clock target cell prefix} {
+  set step 0.1
+  set count 0
+  for {set round 0} {$round < 20} {incr round} {
+    set before [clock_pins_mean $pins $clock slow]
+    set gap [expr {$target - $before}]
+    puts [format "schedule_branch %s round %d: %.3f ns short of %.3f" $driver $round $gap $target]
+    if {$gap < 0.05} break
+    set stages [expr {max(1, int(0.8 * $gap / $step))}]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      set loads [clock_net_pins [get_nets -of_objects [get_pins $driver]] input]
       clock_buffer_loads $loads $cell ${prefix}_[incr count]
     }
     clock_refresh
+    set step [expr {max(0.02, ([clock_pins_mean $pins $clock slow] - $before) / $stages)}]
+  }
+}
+
+# Gated branches to the clock's free registers. The tree builder balances a
+# clock gate's branch against the free tree coarsely: in r28's channel the
+# free registers, 17 to 19 buffers below the port, sat at 2.41 ns (slow
+# corner, placement parasitics) and the half-bands', the mixer's, the
+# Farrow's step and the marker store's branches at 2.00 to 2.10 ns, and
+# sign-off's skew read 0.624 ns against 0.600 ns. A gated branch whose
+# registers' mean lies more than TOLERANCE ns before the free registers'
+# mean gets stages at its gate's output until it reaches that mean.
+proc balance_gated_branches {clock tolerance cell prefix} {
+  set branches {}
+  foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+    if {[[sta::sta_to_db_inst [$pin instance]] getMaster] eq "NULL"} continue
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    dict lappend branches [clock_branch_root $pin] $pin
+  }
+  set free {}
+  dict for {root pins} $branches {
+    if {![llength [get_pins -quiet $root]]} { lappend free {*}$pins }
+  }
+  if {![llength $free]} {
+    error "balance_gated_branches: no free register of $clock"
+  }
+  set target [clock_pins_mean $free $clock slow]
+  puts [format "balance_gated_branches %s: %d free registers at %.3f ns" $clock [llength $free] $target]
+  set count 0
+  dict for {root pins} $branches {
+    if {![llength [get_pins -quiet $root]]} continue
+    set now [clock_pins_mean $pins $clock slow]
+    puts [format "balance_gated_branches %s: %d registers at %.3f ns" $root [llength $pins] $now]
+    if {$now >= $target - $tolerance} continue
+    schedule_branch $root $pins $clock $target $cell ${prefix}_[incr count]
   }
 }
 
