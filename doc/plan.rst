@@ -751,9 +751,10 @@ estimator frame-marker capture registers        +0.40         +0.20         path
 The offsets are built after the register tree. The tree builder gives the
 SRAM clock pins a branch of delay buffers that matches them to the
 registers, so an early pin moves up its branch one buffer at a time, for as
-long as that brings it nearer its target. A late register gets buffers
-ahead of it on its leaf net, one stage at a time, until the group's mean
-reaches its target. The ``clk_cfg`` registers are brought to the mean of
+long as that brings it nearer its target. Late registers get buffers ahead
+of them on their leaf net, one stage at a time, until the registers of each
+leaf net reach the target (a group's mean alone let leaf nets that started
+apart stay apart). The ``clk_cfg`` registers are brought to the mean of
 the core registers in the same way, by stages ahead of the ``clk_cfg``
 root. The constraints are then read again, since the port budgets count
 from the tree's mean arrival, and timing is repaired. An offset that the
@@ -866,8 +867,11 @@ loop-input registers and the estimator's capture registers keep their
 branches, so the skew schedule, the insertion delays and the channel pin
 match are built as before. A gate adds one cell to its registers' clock
 path, about 0.15 ns at the slow corner when it drives one buffer, and the
-tree builder puts a buffer tree below each gate and balances the gated
-branches against the free ones. The gate's slew is judged with the other
+tree builder puts a buffer tree below each gate. It balances the gated
+branches against the free ones only coarsely, so after the tree each gated
+branch whose registers' mean arrival lies more than 0.1 ns before the free
+registers' mean gets stages at its gate's output until it reaches that mean,
+ahead of the scheduled offsets. The gate's slew is judged with the other
 clock pins. The ``clk_cfg`` tree is still brought
 to the core registers' mean arrival. Hold at the gated leaves is judged at
 the fast corner like any other register.

@@ -8,7 +8,7 @@ clock_slew_repair $::env(CLOCK_SLEW_LIMIT) tree
 
 # Gated branches to the free registers, before the offsets are set against
 # the registers' mean
-balance_gated_branches clk_core 0.10 sg13g2_buf_2 gated_clock_delay
+balance_gated_branches clk_core 0.05 sg13g2_buf_2 gated_clock_delay
 detailed_placement
 clock_refresh
 

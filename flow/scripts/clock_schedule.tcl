@@ -204,14 +204,99 @@ proc schedule_branch {driver pins clock target cell prefix} {
   }
 }
 
-# Gated branches to the clock's free registers. The tree builder balances a
-# clock gate's branch against the free tree coarsely: in r28's channel the
-# free registers, 17 to 19 buffers below the port, sat at 2.41 ns (slow
-# corner, placement parasitics) and the half-bands', the mixer's, the
-# Farrow's step and the marker store's branches at 2.00 to 2.10 ns, and
-# sign-off's skew read 0.624 ns against 0.600 ns. A gated branch whose
-# registers' mean lies more than TOLERANCE ns before the free registers'
-# mean gets stages at its gate's output until it reaches that mean.
+# Instances on a clock pin's path up to the clock's root
+proc clock_path_instances {pin} {
+  set names {}
+  set net [get_nets -of_objects $pin]
+  while {1} {
+    set driver [clock_net_pins $net output]
+    if {[llength $driver] != 1} break
+    set inst [$driver instance]
+    lappend names [get_full_name $inst]
+    set inputs [get_pins -of_objects $inst -filter "direction == input"]
+    if {[llength $inputs] != 1} {
+      set inputs [get_pins -of_objects $inst -filter "name == CLK"]
+    }
+    if {[llength $inputs] != 1} break
+    set net [get_nets -of_objects $inputs]
+  }
+  return $names
+}
+
+# The branches below a clock net: the root of each gate's branch that it
+# reaches ("free" for a register reached through buffers alone, "macro" for
+# a macro's clock pin)
+proc clock_subtree_branches {net} {
+  set found {}
+  foreach load [clock_net_pins $net input] {
+    set inst [$load instance]
+    set db [sta::sta_to_db_inst $inst]
+    set master [[$db getMaster] getName]
+    if {[[$db getMaster] isBlock]} {
+      dict set found macro 1
+    } elseif {[string match sg13g2_buf_* $master]} {
+      set output [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+      set found [dict merge $found [clock_subtree_branches $output]]
+    } elseif {[string match sg13g2_*lgcp* $master]} {
+      dict set found [get_full_name [get_pins -of_objects $inst -filter "direction == output"]] 1
+    } else {
+      dict set found free 1
+    }
+  }
+  return $found
+}
+
+# One of the tree builder's delay buffers (delaybuf_*) on a pin's path that
+# sits in a plain chain (one load on its input net and on its output net)
+# and has below it only branches named in late, or nothing
+proc clock_chain_buffer {pin late} {
+  foreach name [clock_path_instances $pin] {
+    if {![string match *delaybuf_* $name]} continue
+    set inst [get_cells $name]
+    set input [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == input"]]
+    set output [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]
+    if {[llength [clock_net_pins $input input]] != 1 || [llength [clock_net_pins $output input]] != 1} continue
+    set below [dict keys [clock_subtree_branches $output]]
+    set outside 0
+    foreach branch $below {
+      if {$branch ni $late} { incr outside }
+    }
+    if {!$outside} { return $name }
+  }
+  return ""
+}
+
+# A chain buffer taken out: its load goes to its input net
+proc clock_chain_remove {name} {
+  set inst [sta::sta_to_db_inst [get_cells $name]]
+  set input NULL
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} { set input [$iterm getNet] }
+    if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] eq $inst} continue
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+
+# Gated branches and free registers to one mean. The tree builder balances
+# a clock gate's branch against the free tree coarsely: in r28's channel it
+# put ten delay buffers (1.06 ns) ahead of the free registers' tree, which
+# sat at 2.41 ns (slow corner, placement parasitics), while the half-bands',
+# the mixer's, the Farrow step's and the marker store's branches sat at
+# 2.00 to 2.10 ns, and sign-off's skew read 0.624 ns against 0.600 ns.
+# Stages at the gates alone (r29) brought the skew to 0.448 ns but the
+# insertion, whose latest registers are the loop inputs scheduled after the
+# mean, to 2.826 ns against 2.700 ns. So the target is the mean of the gated
+# registers: a branch more than 0.1 ns after it, the free registers' too,
+# comes earlier by removing the tree builder's delay buffers that lead to
+# late branches alone, and each gated branch more than TOLERANCE ns before
+# it gets stages at its gate's output.
 proc balance_gated_branches {clock tolerance cell prefix} {
   set branches {}
   foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
@@ -220,14 +305,53 @@ proc balance_gated_branches {clock tolerance cell prefix} {
     dict lappend branches [clock_branch_root $pin] $pin
   }
   set free {}
+  set gated {}
   dict for {root pins} $branches {
-    if {![llength [get_pins -quiet $root]]} { lappend free {*}$pins }
+    if {![llength [get_pins -quiet $root]]} {
+      lappend free {*}$pins
+    } else {
+      lappend gated {*}$pins
+    }
   }
-  if {![llength $free]} {
-    error "balance_gated_branches: no free register of $clock"
+  if {![llength $free] || ![llength $gated]} {
+    error "balance_gated_branches: [llength $free] free and [llength $gated] gated registers of $clock"
   }
-  set target [clock_pins_mean $free $clock slow]
-  puts [format "balance_gated_branches %s: %d free registers at %.3f ns" $clock [llength $free] $target]
+  set target [clock_pins_mean $gated $clock slow]
+  puts [format "balance_gated_branches %s: %d gated registers at %.3f ns, %d free at %.3f ns" \
+    $clock [llength $gated] $target [llength $free] [clock_pins_mean $free $clock slow]]
+
+  # Late branches, the free registers' included, come earlier by removing
+  # delay buffers that lead to late branches alone
+  set names {}
+  dict for {root pins} $branches {
+    dict set names $root [expr {[llength [get_pins -quiet $root]] ? $root : "free"}]
+  }
+  set removed 0
+  for {set round 0} {$round < 40} {incr round} {
+    set late {}
+    set means {}
+    dict for {root pins} $branches {
+      set now [clock_pins_mean $pins $clock slow]
+      dict set means $root $now
+      if {$now > $target + 0.10} { lappend late [dict get $names $root] }
+    }
+    set done 1
+    dict for {root pins} $branches {
+      if {[dict get $means $root] <= $target + 0.10} continue
+      set name [clock_chain_buffer [lindex $pins 0] $late]
+      if {$name eq ""} continue
+      puts [format "balance_gated_branches %s at %.3f ns: %s removed" [dict get $names $root] [dict get $means $root] $name]
+      clock_chain_remove $name
+      incr removed
+      clock_refresh
+      set done 0
+      break
+    }
+    if {$done} break
+  }
+  puts [format "balance_gated_branches %s: %d delay buffers removed, free registers at %.3f ns" \
+    $clock $removed [clock_pins_mean $free $clock slow]]
+
   set count 0
   dict for {root pins} $branches {
     if {![llength [get_pins -quiet $root]]} continue
