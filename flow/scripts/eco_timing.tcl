@@ -68,8 +68,14 @@ if {[env_var_equals ECO_STEP shift]} {
       read_parasitics
       set short [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000 -endpoint_path_count 1]
       if {[llength $short] == 0 || $round > 3} break
+      # Endpoints first: a path found before an edit is freed by the timing
+      # update after it, and reading the second of r30's two paths aborted
+      # OpenROAD
+      set endpoints {}
       foreach path $short {
-        set pin [get_property $path endpoint]
+        lappend endpoints [get_property $path endpoint]
+      }
+      foreach pin $endpoints {
         insert_buffer -buffer_cell [lindex $hold_cells 0] -load_pins $pin -buffer_name hold
         set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
         set cell [get_cells -of_objects $driver]
