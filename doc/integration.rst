@@ -27,27 +27,42 @@ them as they were.
 Release 1.2 (in progress, not released)
 =======================================
 
-Release 1.2 lowers the block's power at the same pins, outline, clocks,
-latency and function, and carries spare cells for a metal-only change. It
-is not signed off yet: the current release for integration stays 1.1. What
-changes for chip integration, as the mainline's runs show so far (runs r24
-and r26, records *r24* and *r26: release 1.2's second and third clean
-runs*; in both the channel passed sign-off whole and under ``--release`` and
-the top failed):
+Release 1.2 lowers the block's power at the same pins, outline, clocks and
+latency, carries spare cells for a metal-only change, and repairs the time
+reference's window and the frame-marker path. It is not signed off yet:
+the current release for integration stays 1.1. What changes for chip
+integration, as the mainline's last complete run shows (run r29, record
+*r29: gated branches lifted to the free registers*; the channel's sign-off
+is open on its cell-area goal and the top's on the channel's verdict):
 
 - Pins, outline, clocks, latency and the register map: no change. The
   back-off of release 1.1 is now in the RTL rather than made as an ECO.
+- Function, as the *Turracher-MCC interface specification* gives it
+  (sections *Sample port*, *Time reference* and *Register map*): a
+  ``tref_pulse`` is in the window when it comes at most ``REF_WINDOW``
+  cycles before or after the expected wrap, so a reference locks with a
+  window of 0. Every frame marker of a carrier at least 16 of its sample
+  periods from the last leaves with its sample at every delay and while the
+  delay steps. Release 1.1's window and marker logic is that of the RTL on
+  which the bench's tests of these repairs fail: its window ran from
+  ``REF_WINDOW - 1`` cycles early to ``REF_WINDOW + 1`` late and never
+  locked with a window of 0, markers were lost whenever a carrier's delay
+  held more than one, and a relock two cycles before a marker's exit let
+  the marker out without its sample.
 - The channel's views (abstract LEF and the three Liberty views) are new,
   since both levels are built again from the RTL. The channel's tree is
-  ``sg13g2_buf_4`` leaves below an ``sg13g2_buf_8`` root; its insertion
-  read 2.69 ns from its clock pin at the slow corner in r24 (limit 2.70 ns),
-  against 1.88 ns in release 1.1. The top's tree places the channel clock
-  pins and matches its own registers to the channels' as before.
+  ``sg13g2_buf_4`` leaves below an ``sg13g2_buf_8`` root, with its gated
+  branches and free registers balanced to one mean; its insertion read
+  2.826 ns from its clock pin at the slow corner in r29, over the limit of
+  2.70 ns (1.88 ns in release 1.1). Commit 984a297 balances the tree to
+  the gated registers' mean to bring it under; its run had not ended when
+  this was written. The top's tree places the
+  channel clock pins and matches its own registers to the channels' as
+  before.
 - Power, sign-off's figure at the typical corner on the bench's workload:
-  122.51 mW for the block in r26 (25.778 mW a channel, 19.40 mW of the
-  top's own), against release 1.1's 192.5 mW. It is the figure of a run
-  whose top failed sign-off; the released figure will come from the
-  release run.
+  131.57 mW (28.096 mW a channel) for the block in r29, against release
+  1.1's 192.5 mW. It is the figure of a run that is not signed off; the released figure will
+  come from the release run.
 - Spare cells: clusters of 14 cells (three ``sg13g2_nand2_2``, three
   ``sg13g2_nor2_2``, three ``sg13g2_inv_2``, one ``sg13g2_mux2_2``, two
   ``sg13g2_buf_4``, one ``sg13g2_sdfrbpq_1`` on the level's clock, one
@@ -55,62 +70,64 @@ the top failed):
   cells, with inputs tied low through ``sg13g2_tielo`` cells and outputs
   open, named ``spare_<cluster>_<kind>_<n>``. A flagged spare flop's clock
   net may carry an antenna diode. The clusters as ``make spare-list`` read
-  them from r26's routed databases (each level's own coordinates, in um).
+  them from r29's routed databases (each level's own coordinates, in um).
   They are placed before the tree; the flop and the clock gate of each
-  stay free for the tree step and are fixed after it, so at the top the
-  clusters' centres moved by up to 1 um between r24 and r26:
+  stay free for the tree step and are fixed after it, so a cluster's
+  centre can move by about 1 um from one run to the next:
 
-   mcc_channel, 22 clusters, 308 cells:
-
-   ========  ===========  ===========  ==========  ==========  ==========================================
-   Cluster   Centre x um  Centre y um  Span x um   Span y um   Cells
-   ========  ===========  ===========  ==========  ==========  ==========================================
-   spare_1         301.0        681.5        16.6        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_2         312.3        122.0        15.6        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_3         312.0        517.9        26.9        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_4         904.8        662.0        31.2        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_5         502.4        665.3        17.0        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_6         714.9        665.3        27.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_7        1115.7        502.7        26.9        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_8        1082.7        312.7        20.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_9         695.0        156.9        15.6        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_10       1097.5        671.5        25.9        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_11        709.1        308.6        23.0        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_12        731.3        310.8        12.2        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_13        508.9        301.3        13.0        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_14        906.8        313.7        21.1        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_15        114.3        712.0        17.0        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_16        905.1        507.9        20.9        26.5  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_17        707.2        500.6        27.4        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_18        115.5        309.4        19.0        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_19        503.9        498.7        28.1        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_20        312.5        307.8        20.9        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_21        123.3        511.7        17.5        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_22        493.4        125.6        21.4        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   ========  ===========  ===========  ==========  ==========  ==========================================
-
-   Kinds: gate sg13g2_slgcp_1 22, flop sg13g2_sdfrbpq_1 22, buf sg13g2_buf_4 44, mux2 sg13g2_mux2_2 22, inv sg13g2_inv_2 66, nor2 sg13g2_nor2_2 66, nand2 sg13g2_nand2_2 66
-
-   mcc_top, 12 clusters, 168 cells:
+   mcc_channel, 23 clusters, 322 cells:
 
    ========  ===========  ===========  ==========  ==========  ==========================================
    Cluster   Centre x um  Centre y um  Span x um   Span y um   Cells
    ========  ===========  ===========  ==========  ==========  ==========================================
-   spare_1        1520.8       1122.1        21.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_2        1522.3       1320.8        18.0        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_3        1520.1       1519.3        19.9        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_4        1531.5        719.5        21.6        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_5        1521.3        919.6        16.3        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_6        1517.0        522.4        21.4        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_7        1340.9        719.5        15.1        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_8        1511.3       1701.0        19.9        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_9        1351.9        911.5        21.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_10       1351.3       1123.2        22.3        26.5  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_11       1361.4       1526.9        20.6        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_12       1360.4       1321.4        21.1        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_1         120.6        303.2        22.8        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_2        1106.7        504.9        20.9        26.5  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_3        1076.8        310.0        25.7        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_4         301.4        692.0        17.5        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_5         498.5        664.2        24.7        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_6         906.4        669.1        21.4        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_7         319.7        143.6        23.8        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_8         677.5        146.6        18.5        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_9         708.4        661.5        19.2        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_10        121.7        161.2        15.1        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_11        698.6        302.4        36.7        26.5  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_12        731.4        300.2        18.2        26.5  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_13       1095.1        671.5        27.4        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_14        503.5        300.2        21.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_15        908.7        318.6        20.4        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_16        502.5        501.1        19.9        26.5  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_17        116.8        508.4        17.5        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_18        710.6        505.7        16.6        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_19        898.2        514.9        16.6        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_20        311.4        508.7        29.3        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_21        310.6        305.4        19.4        11.3  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_22        506.2        117.4        33.1        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_23        125.1        686.1        19.4        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    ========  ===========  ===========  ==========  ==========  ==========================================
 
-   Kinds: gate sg13g2_slgcp_1 12, flop sg13g2_sdfrbpq_1 12, buf sg13g2_buf_4 24, mux2 sg13g2_mux2_2 12, inv sg13g2_inv_2 36, nor2 sg13g2_nor2_2 36, nand2 sg13g2_nand2_2 36
+   Kinds: gate sg13g2_slgcp_1 23, flop sg13g2_sdfrbpq_1 23, buf sg13g2_buf_4 46, mux2 sg13g2_mux2_2 23, inv sg13g2_inv_2 69, nor2 sg13g2_nor2_2 69, nand2 sg13g2_nand2_2 69
+
+   mcc_top, 13 clusters, 182 cells:
+
+   ========  ===========  ===========  ==========  ==========  ==========================================
+   Cluster   Centre x um  Centre y um  Span x um   Span y um   Cells
+   ========  ===========  ===========  ==========  ==========  ==========================================
+   spare_1        1528.5       1324.3        33.1        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_2        1525.5       1523.9        19.2        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_3        1521.4        522.2        24.0        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_4        1533.0        717.1        13.0        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_5        1526.3       1122.9        28.1        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_6        1514.9        911.8        22.1        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_7        1521.2       1698.6        20.4        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_8        1353.6        714.7        17.5        11.3  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_9        1359.4       1125.9        25.2        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_10       1360.3       1320.6        16.3        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_11       1358.3       1519.8        22.1        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_12       1359.4        526.8        16.3        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_13       1348.7        910.2        23.3        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   ========  ===========  ===========  ==========  ==========  ==========================================
+
+   Kinds: gate sg13g2_slgcp_1 13, flop sg13g2_sdfrbpq_1 13, buf sg13g2_buf_4 26, mux2 sg13g2_mux2_2 13, inv sg13g2_inv_2 39, nor2 sg13g2_nor2_2 39, nand2 sg13g2_nand2_2 39
 
 Release 1.1
 ===========

@@ -868,11 +868,16 @@ branches, so the skew schedule, the insertion delays and the channel pin
 match are built as before. A gate adds one cell to its registers' clock
 path, about 0.15 ns at the slow corner when it drives one buffer, and the
 tree builder puts a buffer tree below each gate. It balances the gated
-branches against the free ones only coarsely, so after the tree each gated
-branch whose registers' mean arrival lies more than 0.1 ns before the free
-registers' mean gets stages at its gate's output until it reaches that mean,
-ahead of the scheduled offsets. The gate's slew is judged with the other
-clock pins. The ``clk_cfg`` tree is still brought
+branches against the free ones only coarsely, and puts its own delay
+buffers ahead of the free registers' tree, so after the tree every branch is
+brought to the mean arrival of the gated registers, ahead of the scheduled
+offsets: a branch more than 0.1 ns after that mean, the free registers'
+included, loses delay buffers that lead to late branches alone, and a gated
+branch more than 0.05 ns before it gets stages at its gate's output. Lifting
+the gated branches to the free registers instead (run r29) met the skew but
+put the channel's insertion, whose latest registers are the loop inputs
+scheduled after the mean, at 2.826 ns. The gate's slew is judged with the
+other clock pins. The ``clk_cfg`` tree is still brought
 to the core registers' mean arrival. Hold at the gated leaves is judged at
 the fast corner like any other register.
 

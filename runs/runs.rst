@@ -64,4 +64,7 @@ r26   mcc_top      1.2     sign-off    +0.192    0.0        +0.029  0         0 
 r27   mcc_channel  1.2     ECO         +0.060    0.0        +0.038  n/a       n/a    antenna ECO ahead; run not ended
 r28   mcc_channel  marker  sign-off    +0.046    0.0        +0.036  0         0      493,670 um2, 55.6%, FAIL (goal)
 r28   mcc_top      marker  sign-off    +0.085    0.0        +0.053  0         0      357,490 um2, 131.44 mW, FAIL (levels)
+r29   mcc_channel  marker  sign-off    +0.137    0.0        +0.034  0         0      491,692 um2, 55.4%, OPEN (goal)
+r29   mcc_top      marker  sign-off    +0.218    0.0        +0.054  0         0      356,361 um2, 131.57 mW, OPEN (levels)
+r30   mcc_top      marker  ECO         n/a       n/a        n/a     n/a       n/a    stopped, OpenROAD abort in shift hold
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================

@@ -13,7 +13,7 @@ hardened partition, `mcc_channel`, with 12 SRAM macros in all.
 
 ![The whole block from the top's GDS with the four channels merged, run r17 (SRAMs in blue)](runs/r17_block_gds.png)
 
-## Mainline: marker path and reference window repaired (run r28, not signed off)
+## Mainline: marker path and reference window repaired (run r29, not signed off)
 
 The mainline (commit 124c068 and later) repairs four faults of the RTL. The
 time reference now judges a pulse by the count it replaces, so the window
@@ -28,33 +28,41 @@ and delay step. Each fault has a bench test that fails on the earlier RTL
 `relock_marker`; channel runs `marker_constant`, `marker_long`,
 `marker_step_down`, `marker_drop`).
 
-Run r28, `make signoff VARIANT=r28 SIGNOFF_OUT=build/signoff/r28` on a clean
-clone of commit 124c068, laid out both levels again in about one hour (record
-`runs/r28_marker_repair.rst`). The design is **not signed off**: the marker
-store costs about 37,000 um2 of cells a channel on the fixed outline, and
-`signoff/pending` lists each miss. The later commits change the bench, the
-documents and the order of the own checks, none of the layout.
+Run r29, `make signoff VARIANT=r29 SIGNOFF_OUT=build/signoff/r29` on a clean
+clone of commit 51ac162, laid out both levels again in 2 h 20 min (record
+`runs/r29_gated_branches.rst`), and is the mainline's last complete run.
+The design is **not signed off**: the marker store costs about 38,000 um2
+of cells a channel on the fixed outline, and `signoff/pending` lists each
+miss. r29 repaired r28's channel skew and estimator capture offsets, but
+lifted the channel's insertion over its limit. Commit 984a297 balances the
+channel's clock to the gated registers' mean instead; its run r30 stopped
+in the top's ECO stage on an OpenROAD abort in the shift-mode hold repair,
+which commit b8f7a4e mends, and r30's resumption from that stage had not
+ended when this was written. Its channel tree step (slow corner, placement
+parasitics) removed three of the tree builder's delay buffers and ended the
+loop inputs at 2.604 ns against r29's 2.833 ns.
 
-| Item | r26 | r28 | Target |
+| Item | r28 | r29 | Target |
 |---|---|---|---|
-| Channel sign-off, whole / `--release` | PASS / PASS | FAIL / FAIL on `goals` only (cell area 493,670 um2 against release 1.1's 463,601) | PASS |
-| Top sign-off, whole / `--release` | FAIL / FAIL | FAIL / FAIL on `levels` only (the channel's verdict) | PASS |
-| Channel setup / hold | +0.041 / +0.038 ns | +0.046 / +0.036 ns | no violation (+0.050 / +0.020 ns kept) |
-| Top setup / hold | +0.192 / +0.029 ns | +0.085 / +0.053 ns | no violation (+0.050 / +0.020 ns kept) |
-| Flat setup / hold (fast) | +0.046 / +0.006 ns | +0.051 / +0.018 ns | no violation (+0.050 / +0.020 ns kept) |
-| Channel utilization, routed | 51.1% | 55.6% | 52% (band 50 to 54%) |
-| Channel skew, slow / fast | passed | 0.624 / 0.253 ns | 0.6 ns |
-| Estimator capture offsets, slow | +0.102 ns | +0.264 ns | within 0.150 ns of plan |
-| Block power, typical corner | 122.51 mW | 131.44 mW (channel 28.049 mW) | at most 173.0 mW |
+| Channel sign-off, whole / `--release` | FAIL / FAIL on `goals` only (cell area 493,670 um2 against release 1.1's 463,601) | OPEN / FAIL on `goals` only (cell area 491,692 um2) | PASS |
+| Top sign-off, whole / `--release` | FAIL / FAIL on `levels` only (the channel's verdict) | OPEN / FAIL on `levels` only (the channel's verdict) | PASS |
+| Channel setup / hold | +0.046 / +0.036 ns | +0.137 / +0.034 ns | no violation (+0.050 / +0.020 ns kept) |
+| Top setup / hold | +0.085 / +0.053 ns | +0.218 / +0.054 ns | no violation (+0.050 / +0.020 ns kept) |
+| Flat setup / hold (fast, func / shift) | +0.051 / +0.018 / +0.018 ns | +0.142 / +0.033 / +0.029 ns | no violation (+0.050 / +0.020 ns kept) |
+| Channel utilization, routed | 55.6% | 55.4% | 52% (band 50 to 54%) |
+| Channel skew, slow / fast | 0.624 / 0.253 ns | 0.448 / 0.155 ns | 0.6 ns |
+| Channel insertion, slow | passed (figure not kept) | 2.826 ns (fails) | 2.7 ns |
+| Channel clock pins matched, slow | 0.094 ns | 0.157 ns (fails) | within 0.150 ns |
+| Estimator capture offsets, slow | +0.264 ns | +0.122 ns | within 0.150 ns of plan |
+| Block power, typical corner | 131.44 mW (channel 28.049 mW) | 131.57 mW (channel 28.096 mW) | at most 173.0 mW |
 | Stricter antenna deck, scan flush, four-state run | passed | passed | pass |
+| Hand-off set and its check | not made | made; `make check-handoff` passed its 12 sessions | made, check passes |
 
 With the channel's goal listed in `signoff/pending`, both levels read SIGNOFF
-OPEN on r28's databases. r28's own checks stopped at the utilization miss;
-the clock and flat checks were run afterwards on its databases, and `make
-signoff` now runs every own check (`make -k`). No hand-off set of r28 was
-made. The back-off ECO's scripts and patch (`eco/out_shift.patch`, `make
-eco-source` to `make eco-top`) are outside the build and CI and run at
-commit ee8af0b, release 1.1.
+OPEN in r29's whole runs; under `--release`, where pending rows do not
+stand, they fail on the same items. The back-off ECO's scripts and patch
+(`eco/out_shift.patch`, `make eco-source` to `make eco-top`) are outside the
+build and CI and run at commit ee8af0b, release 1.1.
 
 ## Release 1.2 (in progress, not signed off)
 
@@ -101,8 +109,8 @@ antenna ECO ran after the timing ECO (record
 `runs/r26_release_1_2_attempt.rst`). Commit 79aaa29 runs the antenna ECO
 ahead of the timing ECO at both levels and lets the timing ECO buffer a
 driver with no stronger size, and 364787a lets the top's shift-mode hold
-repair keep 0.06 ns, for r26's flat shift hold of +0.006 ns; neither has
-been seen in a full run. The power breakdown of release 1.1 that the
+repair keep 0.06 ns, for r26's flat shift hold of +0.006 ns; both are in
+the mainline's runs r28 to r30, whose figures the section above gives. The power breakdown of release 1.1 that the
 plan is built on is record `runs/r18_power_breakdown.rst`. Releases 1.1 and 1.0 are rebuilt from their
 own commits:
 
