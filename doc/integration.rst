@@ -31,9 +31,10 @@ Release 1.2 lowers the block's power at the same pins, outline, clocks and
 latency, carries spare cells for a metal-only change, and repairs the time
 reference's window and the frame-marker path. It is not signed off yet:
 the current release for integration stays 1.1. What changes for chip
-integration, as the mainline's last complete run shows (run r29, record
-*r29: gated branches lifted to the free registers*; the channel's sign-off
-is open on its cell-area goal and the top's on the channel's verdict):
+integration, as the mainline's last complete run shows (run r30, record
+*r30: marker repair laid out with the balanced channel clock*; the
+channel's sign-off is open on its cell-area goal and the top's on the
+channel's verdict):
 
 - Pins, outline, clocks, latency and the register map: no change. The
   back-off of release 1.1 is now in the RTL rather than made as an ECO.
@@ -53,14 +54,11 @@ is open on its cell-area goal and the top's on the channel's verdict):
   since both levels are built again from the RTL. The channel's tree is
   ``sg13g2_buf_4`` leaves below an ``sg13g2_buf_8`` root, with its gated
   branches and free registers balanced to one mean; its insertion read
-  2.826 ns from its clock pin at the slow corner in r29, over the limit of
-  2.70 ns (1.88 ns in release 1.1). Commit 984a297 balances the tree to
-  the gated registers' mean to bring it under; its run had not ended when
-  this was written. The top's tree places the
-  channel clock pins and matches its own registers to the channels' as
-  before.
+  2.625 ns from its clock pin at the slow corner in r30 (limit 2.70 ns),
+  against 1.88 ns in release 1.1. The top's tree places the channel clock
+  pins and matches its own registers to the channels' as before.
 - Power, sign-off's figure at the typical corner on the bench's workload:
-  131.57 mW (28.096 mW a channel) for the block in r29, against release
+  131.30 mW (28.017 mW a channel) for the block in r30, against release
   1.1's 192.5 mW. It is the figure of a run that is not signed off; the released figure will
   come from the release run.
 - Spare cells: clusters of 14 cells (three ``sg13g2_nand2_2``, three
@@ -70,7 +68,7 @@ is open on its cell-area goal and the top's on the channel's verdict):
   cells, with inputs tied low through ``sg13g2_tielo`` cells and outputs
   open, named ``spare_<cluster>_<kind>_<n>``. A flagged spare flop's clock
   net may carry an antenna diode. The clusters as ``make spare-list`` read
-  them from r29's routed databases (each level's own coordinates, in um).
+  them from r30's routed databases (each level's own coordinates, in um).
   They are placed before the tree; the flop and the clock gate of each
   stay free for the tree step and are fixed after it, so a cluster's
   centre can move by about 1 um from one run to the next:
@@ -83,7 +81,7 @@ is open on its cell-area goal and the top's on the channel's verdict):
    spare_1         120.6        303.2        22.8        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_2        1106.7        504.9        20.9        26.5  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_3        1076.8        310.0        25.7        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_4         301.4        692.0        17.5        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_4         301.1        692.0        19.4        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_5         498.5        664.2        24.7        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_6         906.4        669.1        21.4        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_7         319.7        143.6        23.8        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
@@ -92,7 +90,7 @@ is open on its cell-area goal and the top's on the channel's verdict):
    spare_10        121.7        161.2        15.1        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_11        698.6        302.4        36.7        26.5  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_12        731.4        300.2        18.2        26.5  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_13       1095.1        671.5        27.4        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_13       1095.0        672.6        27.4        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_14        503.5        300.2        21.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_15        908.7        318.6        20.4        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    spare_16        502.5        501.1        19.9        26.5  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
@@ -112,19 +110,19 @@ is open on its cell-area goal and the top's on the channel's verdict):
    ========  ===========  ===========  ==========  ==========  ==========================================
    Cluster   Centre x um  Centre y um  Span x um   Span y um   Cells
    ========  ===========  ===========  ==========  ==========  ==========================================
-   spare_1        1528.5       1324.3        33.1        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_2        1525.5       1523.9        19.2        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_3        1521.4        522.2        24.0        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_4        1533.0        717.1        13.0        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_5        1526.3       1122.9        28.1        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_6        1514.9        911.8        22.1        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_7        1521.2       1698.6        20.4        30.2  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_8        1353.6        714.7        17.5        11.3  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_9        1359.4       1125.9        25.2        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_10       1360.3       1320.6        16.3        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_11       1358.3       1519.8        22.1        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_12       1359.4        526.8        16.3        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
-   spare_13       1348.7        910.2        23.3        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_1        1528.6       1320.8        33.6        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_2        1526.5       1524.4        22.6        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_3        1523.0        521.1        25.2        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_4        1531.5        717.1        14.6        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_5        1524.6       1124.8        23.8        26.5  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_6        1513.5        912.6        19.4        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_7        1521.0       1697.8        22.1        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_8        1352.8        715.2        21.8        11.3  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_9        1360.0       1125.1        23.3        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_10       1360.5       1320.6        15.8        18.9  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_11       1356.8       1519.6        21.4        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_12       1361.0        526.8        16.8        22.7  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
+   spare_13       1349.4        910.2        22.1        15.1  1 gate, 1 flop, 2 buf, 1 mux2, 3 inv, 3 nor2, 3 nand2
    ========  ===========  ===========  ==========  ==========  ==========================================
 
    Kinds: gate sg13g2_slgcp_1 13, flop sg13g2_sdfrbpq_1 13, buf sg13g2_buf_4 26, mux2 sg13g2_mux2_2 13, inv sg13g2_inv_2 39, nor2 sg13g2_nor2_2 39, nand2 sg13g2_nand2_2 39

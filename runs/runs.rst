@@ -66,5 +66,6 @@ r28   mcc_channel  marker  sign-off    +0.046    0.0        +0.036  0         0 
 r28   mcc_top      marker  sign-off    +0.085    0.0        +0.053  0         0      357,490 um2, 131.44 mW, FAIL (levels)
 r29   mcc_channel  marker  sign-off    +0.137    0.0        +0.034  0         0      491,692 um2, 55.4%, OPEN (goal)
 r29   mcc_top      marker  sign-off    +0.218    0.0        +0.054  0         0      356,361 um2, 131.57 mW, OPEN (levels)
-r30   mcc_top      marker  ECO         n/a       n/a        n/a     n/a       n/a    stopped, OpenROAD abort in shift hold
+r30   mcc_channel  marker  sign-off    +0.177    0.0        +0.033  0         0      492,325 um2, 55.4%, OPEN (goal)
+r30   mcc_top      marker  sign-off    +0.088    0.0        +0.035  0         0      356,756 um2, 131.30 mW, OPEN (levels)
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================

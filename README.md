@@ -13,7 +13,7 @@ hardened partition, `mcc_channel`, with 12 SRAM macros in all.
 
 ![The whole block from the top's GDS with the four channels merged, run r17 (SRAMs in blue)](runs/r17_block_gds.png)
 
-## Mainline: marker path and reference window repaired (run r29, not signed off)
+## Mainline: marker path and reference window repaired (run r30, not signed off)
 
 The mainline (commit 124c068 and later) repairs four faults of the RTL. The
 time reference now judges a pulse by the count it replaces, so the window
@@ -28,38 +28,38 @@ and delay step. Each fault has a bench test that fails on the earlier RTL
 `relock_marker`; channel runs `marker_constant`, `marker_long`,
 `marker_step_down`, `marker_drop`).
 
-Run r29, `make signoff VARIANT=r29 SIGNOFF_OUT=build/signoff/r29` on a clean
-clone of commit 51ac162, laid out both levels again in 2 h 20 min (record
-`runs/r29_gated_branches.rst`), and is the mainline's last complete run.
-The design is **not signed off**: the marker store costs about 38,000 um2
-of cells a channel on the fixed outline, and `signoff/pending` lists each
-miss. r29 repaired r28's channel skew and estimator capture offsets, but
-lifted the channel's insertion over its limit. Commit 984a297 balances the
-channel's clock to the gated registers' mean instead; its run r30 stopped
-in the top's ECO stage on an OpenROAD abort in the shift-mode hold repair,
-which commit b8f7a4e mends, and r30's resumption from that stage had not
-ended when this was written. Its channel tree step (slow corner, placement
-parasitics) removed three of the tree builder's delay buffers and ended the
-loop inputs at 2.604 ns against r29's 2.833 ns.
+Run r30, `make signoff VARIANT=r30 SIGNOFF_OUT=build/signoff/r30` on a clean
+clone of commit 984a297, laid out both levels again and is the mainline's
+last complete run (record `runs/r30_marker_repair_layout.rst`). It stopped
+once, in the top's timing ECO stage, on an OpenROAD abort in the shift-mode
+hold repair; commit b8f7a4e mends that script, and the run went on from
+that stage (the top's ECO, its views, then the sign-off part of `make
+signoff`) with the earlier stages' databases as they were. The design is
+**not signed off**: the marker store costs about 38,000 um2 of cells a
+channel on the fixed outline, and `signoff/pending` lists each miss. r29
+(commit 51ac162, record `runs/r29_gated_branches.rst`) repaired r28's
+channel skew and estimator capture offsets but lifted the channel's
+insertion to 2.826 ns; r30 balances the channel's clock to the gated
+registers' mean instead.
 
-| Item | r28 | r29 | Target |
+| Item | r28 | r30 | Target |
 |---|---|---|---|
-| Channel sign-off, whole / `--release` | FAIL / FAIL on `goals` only (cell area 493,670 um2 against release 1.1's 463,601) | OPEN / FAIL on `goals` only (cell area 491,692 um2) | PASS |
+| Channel sign-off, whole / `--release` | FAIL / FAIL on `goals` only (cell area 493,670 um2 against release 1.1's 463,601) | OPEN / FAIL on `goals` only (cell area 492,325 um2) | PASS |
 | Top sign-off, whole / `--release` | FAIL / FAIL on `levels` only (the channel's verdict) | OPEN / FAIL on `levels` only (the channel's verdict) | PASS |
-| Channel setup / hold | +0.046 / +0.036 ns | +0.137 / +0.034 ns | no violation (+0.050 / +0.020 ns kept) |
-| Top setup / hold | +0.085 / +0.053 ns | +0.218 / +0.054 ns | no violation (+0.050 / +0.020 ns kept) |
-| Flat setup / hold (fast, func / shift) | +0.051 / +0.018 / +0.018 ns | +0.142 / +0.033 / +0.029 ns | no violation (+0.050 / +0.020 ns kept) |
+| Channel setup / hold | +0.046 / +0.036 ns | +0.177 / +0.033 ns | no violation (+0.050 / +0.020 ns kept) |
+| Top setup / hold | +0.085 / +0.053 ns | +0.088 / +0.035 ns | no violation (+0.050 / +0.020 ns kept) |
+| Flat setup / hold (fast, func / shift) | +0.051 / +0.018 / +0.018 ns | +0.088 / +0.033 / +0.029 ns | no violation (+0.050 / +0.020 ns kept) |
 | Channel utilization, routed | 55.6% | 55.4% | 52% (band 50 to 54%) |
-| Channel skew, slow / fast | 0.624 / 0.253 ns | 0.448 / 0.155 ns | 0.6 ns |
-| Channel insertion, slow | passed (figure not kept) | 2.826 ns (fails) | 2.7 ns |
-| Channel clock pins matched, slow | 0.094 ns | 0.157 ns (fails) | within 0.150 ns |
-| Estimator capture offsets, slow | +0.264 ns | +0.122 ns | within 0.150 ns of plan |
-| Block power, typical corner | 131.44 mW (channel 28.049 mW) | 131.57 mW (channel 28.096 mW) | at most 173.0 mW |
+| Channel skew, slow / fast | 0.624 / 0.253 ns | 0.512 / 0.216 ns | 0.6 ns |
+| Channel insertion, slow | passed (figure not kept) | 2.625 ns (r29 2.826 ns) | 2.7 ns |
+| Channel clock pins matched, slow | 0.094 ns | 0.079 ns (r29 0.157 ns) | within 0.150 ns |
+| Estimator capture offsets, slow | +0.264 ns | +0.177 ns, fails (carrier 0's `capture_mu[2]` and `[13]` at +0.577 ns; r29 +0.122 ns) | within 0.150 ns of plan |
+| Block power, typical corner | 131.44 mW (channel 28.049 mW) | 131.30 mW (channel 28.017 mW) | at most 173.0 mW |
 | Stricter antenna deck, scan flush, four-state run | passed | passed | pass |
 | Hand-off set and its check | not made | made; `make check-handoff` passed its 12 sessions | made, check passes |
 
 With the channel's goal listed in `signoff/pending`, both levels read SIGNOFF
-OPEN in r29's whole runs; under `--release`, where pending rows do not
+OPEN in r30's whole runs; under `--release`, where pending rows do not
 stand, they fail on the same items. The back-off ECO's scripts and patch
 (`eco/out_shift.patch`, `make eco-source` to `make eco-top`) are outside the
 build and CI and run at commit ee8af0b, release 1.1.
