@@ -3,9 +3,12 @@ r30: marker repair laid out with the balanced channel clock
 ===============================================================
 
 Run r30 is ``make signoff VARIANT=r30 SIGNOFF_OUT=build/signoff/r30`` on a
-clean clone of commit 984a297, 19:21 to 21:20 through both levels' flows and the channel's ECO stage, then, after the top's ECO stage had stopped, 21:28 to 22:40 from that stage on (wall clock on 15 cores) on 15 cores. It is the mainline's
-last full run and the source of the hand-off set and of the figures in the
-README and the integration notes. It is not a signed-off run.
+clean clone of commit 984a297: 19:21 to 21:20 through both levels' flows
+and the channel's ECO stage, then, after the top's ECO stage had stopped,
+21:28 to 22:40 from that stage on (wall clock, 15 cores). It is the
+mainline's last complete run and the source of the hand-off set and of the
+figures in the README and the integration notes. It is not a signed-off
+run.
 
 What changed
 ============
