@@ -31,8 +31,8 @@ Release 1.2 lowers the block's power at the same pins, outline, clocks and
 latency, carries spare cells for a metal-only change, and repairs the time
 reference's window and the frame-marker path. It is not signed off yet:
 the current release for integration stays 1.1. What changes for chip
-integration, as the mainline's last complete run shows (run r31, record
-*r31: channel area recovered, estimator captures trimmed*; the channel's
+integration, as the mainline's last complete run shows (run r32, record
+*r32: the mainline laid out with its ECO and check fixes*; the channel's
 sign-off is open on its cell-area goal and the top's on the channel's
 verdict):
 
@@ -55,12 +55,13 @@ verdict):
   ``sg13g2_buf_4`` leaves below an ``sg13g2_buf_8`` root, with its gated
   branches and free registers balanced to one mean; its insertion read
   2.512 ns from the top's buffer at its clock pin at the slow corner in
-  r31, with each scheduled register taken back by its planned offset
+  r32, with each scheduled register taken back by its planned offset
   (limit 2.70 ns), against 1.88 ns in release 1.1. The loop-input
-  registers, scheduled +0.40 ns late, are the latest at 2.714 ns. The top's tree places the channel clock
-  pins and matches its own registers to the channels' as before.
+  registers, scheduled +0.40 ns late, count at their arrival less that
+  offset. The top's tree places the channel clock pins and matches
+  its own registers to the channels' as before.
 - Power, sign-off's figure at the typical corner on the bench's workload:
-  124.54 mW (26.315 mW a channel) for the block in r31, against release
+  124.54 mW (26.315 mW a channel) for the block in r32, against release
   1.1's 192.5 mW. It is the figure of a run that is not signed off; the released figure will
   come from the release run.
 - Spare cells: clusters of 14 cells (three ``sg13g2_nand2_2``, three
@@ -70,7 +71,7 @@ verdict):
   cells, with inputs tied low through ``sg13g2_tielo`` cells and outputs
   open, named ``spare_<cluster>_<kind>_<n>``. A flagged spare flop's clock
   net may carry an antenna diode. The clusters as ``make spare-list`` read
-  them from r31's routed databases (each level's own coordinates, in um).
+  them from r32's routed databases (each level's own coordinates, in um).
   They are placed before the tree; the flop and the clock gate of each
   stay free for the tree step and are fixed after it, so a cluster's
   centre can move by about 1 um from one run to the next:

@@ -72,4 +72,6 @@ t31   mcc_channel  area    tree        +0.203    0.0        +0.05   n/a       n/
 r31   mcc_channel  area    sign-off    +0.089    0.0        +0.040  0         0      475,966 um2, 53.6%, OPEN (goal)
 r31   mcc_top      area    sign-off    +0.042    0.0        +0.031  0         0      357,310 um2, 124.54 mW, OPEN (levels)
 t32   mcc_top      area    sign-off    +0.120    0.0        +0.028  0         0      r31's top, ECO of 9f78287, antenna pass of baf13d4, OPEN (levels)
+r32   mcc_channel  area    sign-off    +0.089    0.0        +0.040  0         0      475,966 um2, 53.6%, OPEN (goal)
+r32   mcc_top      area    sign-off    +0.120    0.0        +0.028  0         0      357,317 um2, 124.54 mW, OPEN (levels)
 ====  ===========  ======  ==========  ========  =========  ======  ========  =====  ============================

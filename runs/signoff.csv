@@ -26,19 +26,19 @@ mcc_top,bench_latency_excess_carrier3,30
 mcc_top,bench_output_samples_per_cycle,1
 mcc_top,bench_stream_end_ns,268163
 mcc_top,bench_stream_start_ns,201041
-mcc_top,cell_area_um2,357310
+mcc_top,cell_area_um2,357317
 mcc_top,core_area_um2,5.68607e+06
 mcc_top,die_area_um2,5.88416e+06
 mcc_top,excepted_endpoints,2674
 mcc_top,exceptions,12
-mcc_top,hold_slack_ns,0.03073
+mcc_top,hold_slack_ns,0.028382
 mcc_top,max_delays_ns,64.414
 mcc_top,period_ns,8.138
-mcc_top,power_mw,124.537
-mcc_top,setup_slack_ns,0.04156
+mcc_top,power_mw,124.538
+mcc_top,setup_slack_ns,0.119661
 mcc_top,synth_cells,15676
 mcc_top,timed_endpoints,12518
-mcc_top,wire_length_um,1.74507e+06
+mcc_top,wire_length_um,1.74508e+06
 mcc_top_eco,bench_boundary_pulse_frames_differing,0
 mcc_top_eco,bench_boundary_target_frames_differing,0
 mcc_top_eco,bench_cycles,32972

@@ -13,7 +13,7 @@ hardened partition, `mcc_channel`, with 12 SRAM macros in all.
 
 ![The whole block from the top's GDS with the four channels merged, run r17 (SRAMs in blue)](runs/r17_block_gds.png)
 
-## Mainline: marker path and reference window repaired (run r31, not signed off)
+## Mainline: marker path and reference window repaired (run r32, not signed off)
 
 The mainline (commit 124c068 and later) repairs four faults of the RTL. The
 time reference now judges a pulse by the count it replaces, so the window
@@ -36,45 +36,49 @@ enable that their clock gate already gave them, and the marker store is
 kept in write order, so that only its newest entry needs load logic. Commit
 220a936 reads the estimator's capture clocks again after global routing,
 where two trunk nets of the top's register tree detoured round the spine
-and made carrier 0's captures late.
+and made carrier 0's captures late. Commit 9f78287 makes the timing ECO
+read the extracted parasitics before its constraints, baf13d4 gives the
+top's ECO result a second antenna pass for the cells that the timing stage
+adds, and b202d14 makes the clock check take each scheduled register back
+by its planned offset, as the insertion target says.
 
-Run r31, `make signoff VARIANT=r31 SIGNOFF_OUT=build/signoff/r31` on a clean
-clone of commit 220a936, laid out both levels again without a stop and is
-the mainline's last complete run (record `runs/r31_area_and_captures.rst`).
+Run r32, `make signoff VARIANT=r32 SIGNOFF_OUT=build/signoff/r32` on a clean
+clone of commit d84cdd6, laid out both levels again without a stop and is
+the mainline's last complete run (record `runs/r32_mainline_layout.rst`).
 The design is **not signed off**: the channel misses release 1.2's own
 cell-area goal, so both levels read SIGNOFF OPEN whole and FAIL under
-`--release`, and `signoff/pending` lists each miss. Three commits came after
-r31 and were not in it. b202d14 makes the clock check take scheduled
-registers back by their planned offset, as the insertion target says, and
-was run on r31's databases. 9f78287 makes the top's timing ECO read the
-extracted parasitics before its constraints, and baf13d4 gives the top's
-ECO result a second antenna pass; trial t32 of both on r31's top read
-SIGNOFF OPEN (levels only) with +0.120 ns of setup, and the stricter
-antenna deck found no marker.
+`--release`, and `signoff/pending` lists that miss and the top's `levels`
+item that follows from it. Every other sign-off item and every own check in
+`make signoff` passed.
 
-| Item | r30 | r31 | Target |
+| Item | r31 (220a936) | r32 (d84cdd6) | Target |
 |---|---|---|---|
-| Channel sign-off, whole / `--release` | OPEN / FAIL on `goals` only (cell area 492,325 um2) | OPEN / FAIL on `goals` only (cell area 475,966 um2 against release 1.1's 463,601) | PASS |
+| Channel sign-off, whole / `--release` | OPEN / FAIL on `goals` only | OPEN / FAIL on `goals` only (cell area 475,966 um2 against release 1.1's 463,601) | PASS |
 | Top sign-off, whole / `--release` | OPEN / FAIL on `levels` only | OPEN / FAIL on `levels` only (the channel's verdict) | PASS |
-| Channel setup / hold | +0.177 / +0.033 ns | +0.089 / +0.040 ns | no violation (+0.050 / +0.020 ns kept) |
-| Top setup / hold | +0.088 / +0.035 ns | +0.042 / +0.031 ns (t32: +0.120 / +0.028 ns) | no violation (+0.050 / +0.020 ns kept) |
-| Flat setup / hold (fast, func / shift) | +0.088 / +0.033 / +0.029 ns | +0.042 / +0.031 / +0.033 ns | no violation (+0.050 / +0.020 ns kept) |
-| Channel utilization, routed | 55.4% | 53.6% | 52% (band 50 to 54%) |
-| Channel skew, slow / fast | 0.512 / 0.216 ns | 0.526 / 0.223 ns | 0.6 ns |
-| Block skew, slow / fast | 0.676 ns (slow) | 0.679 / 0.300 ns | 0.8 ns |
-| Channel insertion, slow, without scheduled offsets | 2.625 ns with them | 2.512 ns (2.714 ns with them, as the run's check read it) | 2.7 ns |
-| Channel clock pins matched, slow | 0.079 ns | 0.089 ns | within 0.150 ns |
-| Estimator capture offsets, slow / fast | +0.177 / -0.052 ns, fails | +0.086 / -0.060 ns | within 0.150 ns of plan |
-| Block power, typical corner | 131.30 mW (channel 28.017 mW) | 124.54 mW (channel 26.315 mW) | at most 173.0 mW |
-| Stricter antenna deck | passed | one gate at 200.1 (limit 200), a delay cell that the top's timing ECO added (t32: none) | no marker |
+| Channel setup / hold | +0.089 / +0.040 ns | +0.089 / +0.040 ns | no violation (+0.050 / +0.020 ns kept) |
+| Top setup / hold | +0.042 / +0.031 ns | +0.120 / +0.028 ns | no violation (+0.050 / +0.020 ns kept) |
+| Flat setup / hold (fast, func / shift) | +0.042 / +0.031 / +0.033 ns | +0.094 / +0.028 / +0.031 ns | no violation (+0.050 / +0.020 ns kept) |
+| Channel utilization, routed | 53.6% | 53.6% | 52% (band 50 to 54%) |
+| Channel skew, slow / fast | 0.526 / 0.223 ns | 0.526 / 0.223 ns | 0.6 ns |
+| Block skew, slow / fast | 0.679 / 0.300 ns | 0.683 / 0.301 ns | 0.8 ns |
+| Channel insertion, slow, without scheduled offsets | 2.714 ns with them (check before b202d14) | 2.512 ns | 2.7 ns |
+| Channel clock pins matched, slow | 0.089 ns | 0.089 ns | within 0.150 ns |
+| Estimator capture offsets, slow / fast | +0.086 / -0.060 ns | +0.087 / -0.059 ns | within 0.150 ns of plan |
+| Block power, typical corner | 124.54 mW (channel 26.315 mW) | 124.54 mW (channel 26.315 mW) | at most 173.0 mW |
+| Stricter antenna deck | one gate at 200.1 (limit 200) | no marker | no marker |
 | Scan flush, four-state run | passed | passed | pass |
 | Hand-off set and its check | made; 12 sessions passed | made; `make check-handoff` passed its 12 sessions | made, check passes |
+| Kit's full DRC, density aside (report) | not run | channel 1,536 markers, all `metal1_pin_Offgrid` inside the kit's SRAMs; top started, not ended when this was written | for chip integration |
 
 With the channel's goal listed in `signoff/pending`, both levels read SIGNOFF
-OPEN in r31's whole runs; under `--release`, where pending rows do not
-stand, they fail on the same items. The back-off ECO's scripts and patch
-(`eco/out_shift.patch`, `make eco-source` to `make eco-top`) are outside the
-build and CI and run at commit ee8af0b, release 1.1.
+OPEN in r32's whole runs; under `--release`, where pending rows do not
+stand, they fail on the same items. The density of r32's block GDS is in
+`runs/r32_density.rst` (13 rules below their limits without fill, as
+before). The back-off ECO's scripts and patch (`eco/out_shift.patch`, `make
+eco-source` to `make eco-top`) are outside the build and CI and run at
+commit ee8af0b, release 1.1.
+
+![The whole block from the top's GDS with the four channels merged, run r32 (SRAMs in blue)](runs/r32_block_gds.png)
 
 ## Release 1.2 (in progress, not signed off)
 
@@ -122,7 +126,7 @@ antenna ECO ran after the timing ECO (record
 ahead of the timing ECO at both levels and lets the timing ECO buffer a
 driver with no stronger size, and 364787a lets the top's shift-mode hold
 repair keep 0.06 ns, for r26's flat shift hold of +0.006 ns; both are in
-the mainline's runs r28 to r31, of which the section above gives r30 and r31. The power breakdown of release 1.1 that the
+the mainline's runs r28 to r32, of which the section above gives r31 and r32. The power breakdown of release 1.1 that the
 plan is built on is record `runs/r18_power_breakdown.rst`. Releases 1.1 and 1.0 are rebuilt from their
 own commits:
 
@@ -327,9 +331,10 @@ lock,design,bench,mutants,coverage`, `signoff run signoff/mcc_channel.toml
 --only lock,design,bench` (the channel's own bench, twelve runs, is its
 design's bench), the channel through global placement with its own checks
 (unconstrained endpoints, constraints that match nothing, macro legality,
-unconnected supplies), the floorplan and scan rule check, `signoff run
---early` on the placed channel and on the top's synthesized netlist, and.
-CI (`.ci/run`) installs what these use and calls it.
+unconnected supplies), the floorplan and scan rule check, and `signoff run
+--early` on the placed channel and on the top's synthesized netlist. CI
+(`.ci/run`) installs what these use and calls it; `make ci` runs
+`.ci/checks`, which counts the eight steps and fails if any fails.
 
 ## Layout of the repository
 
