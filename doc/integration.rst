@@ -64,6 +64,13 @@ verdict):
   124.54 mW (26.315 mW a channel) for the block in r32, against release
   1.1's 192.5 mW. It is the figure of a run that is not signed off; the released figure will
   come from the release run.
+- Full DRC and density, as reports: the kit's ``run_drc.py`` with its
+  extra rules, density aside, on r32's GDS of each level found only
+  ``metal1_pin_Offgrid`` markers inside the kit's SRAMs, 1,536 in the
+  channel and 6,144 in the top, as in release 1.0 (records
+  ``runs/r32_drc_extra_channel.rst`` and ``runs/r32_drc_extra_top.rst``).
+  The block still carries no fill, and the kit's density deck finds the
+  same 13 rules below their limits (``runs/r32_density.rst``).
 - Spare cells: clusters of 14 cells (three ``sg13g2_nand2_2``, three
   ``sg13g2_nor2_2``, three ``sg13g2_inv_2``, one ``sg13g2_mux2_2``, two
   ``sg13g2_buf_4``, one ``sg13g2_sdfrbpq_1`` on the level's clock, one

@@ -140,8 +140,11 @@ Reports for chip integration
 the kit's SRAMs, as in r14 and r26. ``make density-report`` on the block's
 GDS with the channels merged (``runs/r32_density.rst``): the same 13 rules
 below their limits as in r14 and r26, since the block carries no fill.
-``make drc-extra`` on the top's merged GDS (the hand-off GDS, by checksum)
-started at 08:28 and had not ended when this record was written.
+``make drc-extra`` on the top's GDS with the channels merged (the hand-off
+GDS, by checksum; ``runs/r32_drc_extra_top.rst``, 08:28 to 10:01 at four
+parts): 6,144 markers, all ``metal1_pin_Offgrid`` inside the kit's SRAMs,
+as in r14. The channel's ran beside the top's flow, and the top's after
+the top's release sign-off run had ended.
 
 What stays open
 ===============

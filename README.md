@@ -68,7 +68,7 @@ item that follows from it. Every other sign-off item and every own check in
 | Stricter antenna deck | one gate at 200.1 (limit 200) | no marker | no marker |
 | Scan flush, four-state run | passed | passed | pass |
 | Hand-off set and its check | made; 12 sessions passed | made; `make check-handoff` passed its 12 sessions | made, check passes |
-| Kit's full DRC, density aside (report) | not run | channel 1,536 markers, all `metal1_pin_Offgrid` inside the kit's SRAMs; top started, not ended when this was written | for chip integration |
+| Kit's full DRC, density aside (report) | not run | channel 1,536 markers, all `metal1_pin_Offgrid` inside the kit's SRAMs; top 6,144, the same kind, all inside the SRAMs (`runs/r32_drc_extra_channel.rst`, `runs/r32_drc_extra_top.rst`) | for chip integration |
 
 With the channel's goal listed in `signoff/pending`, both levels read SIGNOFF
 OPEN in r32's whole runs; under `--release`, where pending rows do not
